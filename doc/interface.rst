@@ -116,6 +116,7 @@ Ordering rules
 - A snapshot that rewrites the slot named by the configuration just before it does not change that unit: the unit's coefficients are all accepted before the snapshot beat. The next configuration that names that slot uses the new contents.
 - Snapshot beats never wait on a rebuild, because a rebuild holds ``in_ready`` low until it ends.
 - A coefficient beat outside a unit is accepted and ignored, and so is a reserved beat.
+- Units follow each other without a gap: the configuration beat of the next unit can be accepted in the cycle after the last coefficient beat of the previous one, and its first coefficient in the cycle after that, unless a credit, a snapshot or a rebuild holds it.
 - A unit is admitted (its configuration beat accepted) only when every lane's survivor and coefficient queues and the level queue have ``N/4`` free words. Snapshot beats are not held by a full queue.
 - The context store is not cleared by reset. A configuration that names a slot never written gives costs from whatever the store holds.
 
@@ -213,6 +214,6 @@ Port                   Dir   Width  Use
 ``trace_last``         out   10     scan index of the last position, with trace_end
 =====================  ====  =====  =============================================================
 
-A unit's ``cfg_valid`` comes at least one cycle before its ``coef_start``, and the fields hold until the next ``cfg_valid``. Coefficients of a unit come in consecutive cycles. ``rate_valid`` never comes while a unit is between the lane's input and its rate stage. A disabled lane (``cfg_enable`` low) ignores the unit's coefficients and returns no cost.
+A unit's ``cfg_valid`` comes at least one cycle before its ``coef_start``, and the fields hold until the next ``cfg_valid``. Coefficients of a unit come in consecutive cycles. Units come back to back: with ``coef_end`` in cycle t, the next unit's ``cfg_valid`` can come in cycle t+1 and its ``coef_start`` in cycle t+2, while the previous unit is still in the lane's pipeline, so every stage must use its own unit's configuration. The lane accepts such a stream without a stall, because a tree unit of 4x4 units leaves no spare cycle in the 6,536 that 4K60 allows. ``rate_valid`` never comes while a unit is between the lane's input and its rate stage. A disabled lane (``cfg_enable`` low) ignores the unit's coefficients and returns no cost.
 
 The lane's two queues (survivor decisions and coefficient buffer) are each a pair of 256x64 SRAMs addressed as 512 words. Word ``w`` of a unit is at ``(base + w) mod 512``. The survivor word holds, for scan positions ``4w + i``, the decisions of the four states in bits ``16i + 4s + 3`` to ``16i + 4s``. The coefficient word holds, for scan position ``4w + i``, ``lo_0`` in bits 16i+13:16i, ``lo_1 - lo_0`` in bit 16i+14 and the sign in bit 16i+15. Words are written as the trellis finishes them, word ``N/4 - 1`` first, at one word in four cycles, and a write takes precedence over a traceback read of the same SRAM. Traceback reads word 0 first and returns one word of levels per cycle when it is not held back by a write, ending with the word that holds the last position. The top frees a unit's words when its traceback ends, or at its decision when no traceback follows.

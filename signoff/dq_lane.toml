@@ -1,0 +1,34 @@
+include = "signoff/dq_lane.limits.toml"
+design = "designs/dq_lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+odb = "build/lane/6_final.odb"
+gds = "build/lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dq_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dq_lane.shift.sdc"]
+
+# every lane port is registered on both sides, and the top's wire takes half the period
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched from the placed database, so the RTL ties scan_out low"
