@@ -90,7 +90,7 @@ Bits     Field         Meaning
 63:0     coefficients  lane i in bits 16i+15 to 16i, two's complement
 =======  ============  ===============================================================
 
-The transform engine reports, for every candidate, the energy that its transform or zero-out drops, already scaled as a cost in the units of the trellis. It is 24 bits per candidate and travels in the headers of the unit's first 8 coefficient beats: beat ``2i`` carries bits 11:0 and beat ``2i + 1`` bits 23:12 of candidate i. The compare adds it to the lane's cost before the four-way compare, so a candidate that wins by dropping energy pays for it.
+The transform engine reports, for every candidate, the energy that its transform or zero-out drops, already scaled as a cost in the units of the trellis. It is 24 bits per candidate and travels in the headers of the unit's first 8 coefficient beats: beat ``2i`` carries bits 11:0 and beat ``2i + 1`` bits 23:12 of candidate i. The compare adds it to the lane's cost before the four-way compare, so a candidate that wins by dropping energy pays for it. The transform engine sends 0 for every position outside a candidate's coded region, because the lane charges the distortion of level 0 there too and the energy would otherwise count twice.
 
 Snapshot beat
 ~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ Bits     Field          Meaning
 63:0     levels         level of scan position ``4w + i`` in bits 16i+15 to 16i, two's complement
 64       ``start``      first beat of a unit
 65       ``end``        last beat of a unit
-67:66    ``count``      in a start beat, the last position modulo 4 (levels above it are 0), else 3
+67:66    ``count``      in a start beat, the last position modulo 4 (levels above it are 0), in an empty beat 0, else 3
 68       ``empty``      the unit has no nonzero level (one beat, start and end set, levels 0)
 69       ``abort``      the unit was cut by a core reset (one beat, end set, levels 0)
 71:70    reserved       0

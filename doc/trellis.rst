@@ -143,12 +143,12 @@ Subblock flags
 
 Every subblock other than subblock (0, 0), inside the coded region, has a coded flag unless the path starts in it (then the flag is inferred). Its context is ``SBF + min(1, coded(sx+1, sy) + coded(sx, sy+1))`` with ``SBF`` of ``SBF_L`` or ``SBF_C``, where ``coded`` is 1 for a subblock in which the path has a nonzero level and 0 elsewhere, outside the unit too.
 
-A path that enters such a subblock (the candidate at the subblock's first position in processing order, local scan index 15, from a predecessor that has already started) pays ``c1[SBF + ctx]`` on top of that level's rate. Within the subblock each path keeps ``zero_rate``, the rate charged to its zero levels there, and ``zero_bins``, the bins those levels used, while it has no nonzero level in the subblock. At the subblock's last position (local scan index 0), a candidate that leaves the path with no nonzero level in the subblock instead has the rate ``-zero_rate_before - c1[SBF + ctx] + c0[SBF + ctx]``, where ``zero_rate_before`` is the predecessor's ``zero_rate`` (the level 0 at this position is not charged either), and the path's budget gets back ``zero_bins_before``. This makes the all-zero subblock cost its flag alone. The trellis keeps one path per state and does not keep the all-zero subblock as a separate alternative, so a zero subblock that lost to another path earlier in the subblock is not recovered.
+A path that enters such a subblock (the candidate at the subblock's first position in processing order, local scan index 15, from a predecessor that has already started) pays ``c1[SBF + ctx]`` on top of that level's rate. Within the subblock each path keeps ``zero_rate``, the rate charged to its zero levels there, and ``zero_bins``, the bins those levels used, while it has no nonzero level in the subblock. At the subblock's last position (local scan index 0), a candidate that leaves the path with no nonzero level in the subblock instead has the rate ``-zero_rate_before - c1[SBF + ctx] + c0[SBF + ctx]``, where ``zero_rate_before`` is the predecessor's ``zero_rate`` (the level 0 at this position is not charged either), and the path's budget becomes the predecessor's budget plus ``zero_bins_before`` (the level 0 at this position uses no bins). This makes the all-zero subblock cost its flag alone. The trellis keeps one path per state and does not keep the all-zero subblock as a separate alternative, so a zero subblock that lost to another path earlier in the subblock is not recovered.
 
 Add-compare-select
 ------------------
 
-Costs are 24-bit and saturate at ``MAX = 2**24 - 1``. Adding to ``MAX`` gives ``MAX``, and any other sum is ``min(sum, MAX)``. Each state holds a valid bit and a cost. The path that has not started yet, the all-zero path, has cost ``Z``, the saturating sum of ``J`` of level 0 over the positions already processed. At the start of a unit every state is invalid and ``Z = 0``.
+Costs are 24-bit and saturate at ``MAX = 2**24 - 1``. Adding to ``MAX`` gives ``MAX``, and any other sum ``base + J + R`` is taken exactly, as one sum, and then limited to ``MAX``, also where ``R`` is negative. Each state holds a valid bit and a cost. The path that has not started yet, the all-zero path, has cost ``Z``, the saturating sum of ``J`` of level 0 over the positions already processed. At the start of a unit every state is invalid and ``Z = 0``.
 
 At position ``n`` the candidates for next state ``m`` are taken in this order, which is also the order that breaks ties (the first of equal costs wins):
 

@@ -1,0 +1,1 @@
+from .dq_model import *  # noqa: F401,F403
