@@ -12,11 +12,11 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dq_lane.func.sdc"]
+sdc = ["constraints/dq_lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dq_lane.shift.sdc"]
+sdc = ["constraints/dq_lane.sdc"]
 
 # every lane port is registered on both sides, and the top's wire takes half the period
 [[timing.port]]

@@ -1,0 +1,96 @@
+{
+  "top": "dq_engine",
+  "files": [
+    "rtl/dq_clock_gate.sv",
+    "rtl/dq_compare.sv",
+    "rtl/dq_context_store.sv",
+    "rtl/dq_engine.sv",
+    "rtl/dq_lane.sv",
+    "rtl/dq_lane_acs.sv",
+    "rtl/dq_lane_context.sv",
+    "rtl/dq_lane_front.sv",
+    "rtl/dq_lane_pipe.sv",
+    "rtl/dq_lane_queue.sv",
+    "rtl/dq_lane_rate.sv",
+    "rtl/dq_lane_result.sv",
+    "rtl/dq_lane_scan.sv",
+    "rtl/dq_lane_trace.sv",
+    "rtl/dq_level_buffer.sv",
+    "rtl/dq_level_fifo.sv",
+    "rtl/dq_packet.sv",
+    "rtl/dq_rate_build.sv",
+    "rtl/dq_reset.sv",
+    "rtl/dq_sram.sv",
+    "rtl/dq_sync.sv",
+    "rtl/dq_unit_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ent_clk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ent_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dq_engine_tb",
+    "files": [
+      "tb/dq_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=shapes",
+      "+test=masks",
+      "+test=backpressure +seed=3",
+      "+test=slots",
+      "+test=extremes",
+      "+test=reset_core +seed=5 +resets=4",
+      "+test=reset_ent +seed=6 +resets=4",
+      "+test=reset_both +seed=7 +resets=4"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dq_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "dq_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dq_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

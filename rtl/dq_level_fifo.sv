@@ -1,0 +1,167 @@
+module dq_level_fifo #(
+  parameter int DEPTH = 8
+) (
+  input  logic        core_clk,
+  input  logic        core_hold,
+  input  logic        core_clear,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [71:0] push_data,
+  output logic [4:0]  free,
+
+  input  logic        ent_clk,
+  input  logic        ent_rst,
+  input  logic        ent_hold,
+  input  logic        ent_clear,
+  output logic        lvl_valid,
+  input  logic        lvl_ready,
+  output logic [71:0] lvl_data
+);
+
+  localparam int ADDR = $clog2(DEPTH);
+
+  localparam logic [71:0] ABORT_BEAT = {2'b00, 1'b1, 1'b0, 2'b11, 1'b1, 1'b0, 64'd0};
+
+  logic [ADDR:0] write_bin;
+  logic [ADDR:0] write_gray;
+  logic [ADDR:0] read_bin;
+  logic [ADDR:0] read_gray;
+  logic [ADDR:0] read_gray_core;
+  logic [ADDR:0] write_gray_ent;
+  logic [ADDR:0] read_bin_core;
+  logic [ADDR:0] write_bin_next;
+  logic [ADDR:0] read_bin_next;
+  logic [ADDR:0] used;
+
+  logic [71:0] storage [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+
+  logic write;
+  logic empty;
+  logic load;
+  logic pop;
+  logic in_unit;
+  logic abort_pending;
+  logic abort;
+
+  // write side
+  assign write = push && !core_hold;
+  assign write_bin_next = write_bin + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      write_bin <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_bin <= write_bin_next;
+      write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  // The entries have no reset, because a core reset must not change an entry
+  // that the entropy side may still be reading before it sees the handshake.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    dq_clock_gate u_entry_gate (
+      .clk        (core_clk),
+      .enable     (write && (write_bin[ADDR-1:0] == ADDR'(e))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[e])
+    );
+
+    logic [71:0] data;
+
+    always_ff @(posedge entry_clk[e]) begin
+      data <= push_data;
+    end
+
+    assign storage[e] = data;
+  end
+
+  for (genvar b = 0; b <= ADDR; b++) begin : g_read_sync
+    dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_sync (
+      .clk  (core_clk),
+      .reset(core_clear),
+      .d    (read_gray[b]),
+      .q    (read_gray_core[b])
+    );
+  end
+
+  always_comb begin
+    read_bin_core[ADDR] = read_gray_core[ADDR];
+    for (int b = ADDR - 1; b >= 0; b--) begin
+      read_bin_core[b] = read_bin_core[b+1] ^ read_gray_core[b];
+    end
+  end
+
+  assign used = write_bin - read_bin_core;
+  assign free = 5'(DEPTH) - 5'(used);
+
+  // read side
+  for (genvar b = 0; b <= ADDR; b++) begin : g_write_sync
+    dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_sync (
+      .clk  (ent_clk),
+      .reset(ent_hold),
+      .d    (write_gray[b]),
+      .q    (write_gray_ent[b])
+    );
+  end
+
+  assign empty = (read_gray == write_gray_ent);
+  assign load = !ent_hold && (!lvl_valid || lvl_ready);
+  assign abort = abort_pending && in_unit;
+  assign pop = load && !abort && !empty;
+  assign read_bin_next = read_bin + 1'b1;
+
+  always_ff @(posedge ent_clk) begin
+    if (ent_clear) begin
+      read_bin <= '0;
+      read_gray <= '0;
+    end else if (pop) begin
+      read_bin <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  // level stream register
+  always_ff @(posedge ent_clk) begin
+    if (ent_rst) begin
+      lvl_valid <= 1'b0;
+      lvl_data <= '0;
+    end else if (ent_hold) begin
+      lvl_valid <= 1'b0;
+    end else if (load) begin
+      lvl_valid <= abort || !empty;
+      if (abort) begin
+        lvl_data <= ABORT_BEAT;
+      end else if (!empty) begin
+        lvl_data <= storage[read_bin[ADDR-1:0]];
+      end
+    end
+  end
+
+  // partly delivered unit
+  // A core handshake leaves abort_pending set, and the abort beat is sent only
+  // if the last beat accepted before it was not an end beat.
+  always_ff @(posedge ent_clk) begin
+    if (ent_rst) begin
+      in_unit <= 1'b0;
+    end else if (lvl_valid && lvl_ready) begin
+      if (lvl_data[65]) begin
+        in_unit <= 1'b0;
+      end else if (lvl_data[64]) begin
+        in_unit <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge ent_clk) begin
+    if (ent_rst) begin
+      abort_pending <= 1'b0;
+    end else if (ent_clear) begin
+      abort_pending <= 1'b1;
+    end else if (load) begin
+      abort_pending <= 1'b0;
+    end
+  end
+
+endmodule
