@@ -56,17 +56,17 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The winning candidate can have a last position for which VVC cannot signal its transform: a DST-7 candidate with only a DC level, whose ``mts_idx`` is never sent, or an LFNST 4x4 region with a last position at 8, whose ``lfnst_idx`` is never sent. The decoder then applies another transform.
      - serious
      - Each candidate has a last-position rule in the configuration (any, past DC, 1 to 15, 1 to 7), and a path may start only where its rule allows. The all-zero result stays legal.
-     - bench runs ``shapes`` and ``workload`` with MTS and LFNST rules, and the model's check that no traced path starts outside its rule
+     - directed model checks in ``tests/test_review.py`` (a DST-7 ramp that would keep DC alone, an LFNST 8x8 unit that would start at 8) and the bench run ``review`` on the same units
    * - 10
      - Energy dropped by an MTS or LFNST zero-out is missing from the candidate cost: a 16x16 LFNST candidate pays nothing for a large DCT-2 coefficient at (12,0) that it discards, and wins.
      - serious
      - The transform engine reports each candidate's discarded energy, scaled as a cost, in the headers of the unit's first 8 coefficient beats, and the compare adds it before the four-way compare.
-     - bench runs ``extremes`` (discards up to 2**24-1) and ``workload``, checked against the reference model
+     - directed model check in ``tests/test_review.py`` (16x16 unit with a coefficient of 2000 at (12,0): the LFNST lane wins without its discard and loses with it), bench runs ``review`` and ``extremes`` (discards up to 2**24-1)
    * - 11
      - The trellis state cannot cost an all-zero 4x4 subblock. A 32x32 candidate with one isolated high-frequency level and 40 empty subblocks is charged 640 significance flags instead of 40 subblock flags, and 640 bins of the 1,792 budget, so the isolated level is dropped or the wrong candidate wins.
      - serious
      - Each state keeps the coded-subblock map for the flag's context, a nonzero bit and the zero levels' rate and bins within the subblock. A path entering a subblock pays the coded flag, and at the subblock's last position an all-zero path gets back its zero levels' rate and bins and pays the uncoded flag instead. A zero subblock that lost to another path within the subblock is not recovered (stated in Trellis and rate model, section Subblock flags).
-     - bench run ``shapes`` (sparse 32x32 units), checked against the reference model, whose own check re-costs each traced path
+     - directed model check in ``tests/test_review.py`` (32x32 unit with one level at (31,31) and 40 empty subblocks: each empty subblock costs its flag alone, the budget stays at 1,774 of 1,792, the level is kept), bench run ``review``
    * - 12
      - The ``core_clk`` pin on the notch edges near the inner corner faces the entropy coder's macro on one side and the L on the others, so the chip cannot route its clock to it. Block sign-off would pass and chip integration would find the pin unreachable.
      - serious

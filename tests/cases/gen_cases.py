@@ -357,6 +357,71 @@ def resets(name, seed):
     return streams
 
 
+# 4-point forward kernels of VVC, rows by frequency
+DST7_4 = ((29, 55, 74, 84), (74, 74, 0, -74), (84, -29, -74, 55), (55, -84, 74, -29))
+DCT2_4 = ((64, 64, 64, 64), (83, 36, -36, -83), (64, -64, -64, 64), (36, -83, 83, -36))
+
+
+def ramp_coefficients(kernel, amplitude):
+    # residual amplitude * (x + 1) * (y + 1), as left by an intra prediction that worsens away from its references
+    values = {}
+    for u in range(4):
+        for v in range(4):
+            total = sum(kernel[u][x] * kernel[v][y] * (x + 1) * (y + 1) for x in range(4) for y in range(4))
+            values[(u, v)] = round(amplitude * total / 4096)
+    return [values[position] for position in dq.scan_positions(2, 2)]
+
+
+def review_snapshots(stream):
+    general = [stream.contexts() for _ in range(dq.RATE_WORDS)]
+
+    # most luma subblocks uncoded, as in sparse content
+    general[dq.SBF_L >> 2][dq.SBF_L & 3] = 4096
+
+    # last position (2, 1) of a 4x4 coded region is free and every other one costs at least 15 bits
+    cheap = [list(word) for word in general]
+    for slot, probability in ((dq.LX_L, 32767), (dq.LX_L + 1, 32767), (dq.LX_L + 2, 0),
+                              (dq.LY_L, 32767), (dq.LY_L + 1, 0)):
+        cheap[slot >> 2][slot & 3] = probability
+    for slot, words in ((0, general), (1, cheap)):
+        for word, contexts in enumerate(words):
+            stream.beats.append(dq.encode_snapshot(slot, word, contexts))
+
+
+def review():
+    stream = Stream("review", 909)
+    rng = stream.rng
+    review_snapshots(stream)
+    scale, shift = 4421, 16
+    silent = [0] * 1024
+
+    # ramp residual: DCT-2 against a DST-7 pair whose cheapest result, rule aside, is DC alone
+    config = dq.UnitConfig(stream.next_tag(), 0, 0, 0, 0, scale, shift, 12000, 0b0011, (0, 1, 0, 0), (0, 1, 0, 0))
+    stream.unit(config, [ramp_coefficients(DCT2_4, 10), ramp_coefficients(DST7_4, 10), silent[:16], silent[:16]])
+
+    # LFNST on 8x8 alone, so that its path reaches the level stream, under the snapshot that favours n = 8
+    config = dq.UnitConfig(stream.next_tag(), 1, 0, 1, 1, scale, shift, 6000, 0b0010, (0, 2, 0, 0), (0, 3, 0, 0))
+    transform = [900, -400, 350, 200, -150, 120, 90, -60] + [rng.randint(-100, 100) for _ in range(12)] + [0] * 44
+    lfnst, dropped = stream.zero_outside(transform, 3, 3, 2, 3, config)
+    stream.unit(config, [transform, lfnst, silent[:64], silent[:64]], (0, dropped, 0, 0))
+
+    # 16x16 DCT-2 with a large coefficient at (12, 0) that the LFNST candidate drops
+    config = dq.UnitConfig(stream.next_tag(), 0, 0, 2, 2, scale, shift, 12000, 0b0011, (0, 2, 0, 0), (0, 2, 0, 0))
+    transform = stream.natural(4, 4, 900, 0.8)
+    transform[dq.scan_positions(4, 4).index((12, 0))] = 2000
+    lfnst, dropped = stream.zero_outside(transform, 4, 4, 2, 2, config)
+    stream.unit(config, [transform, lfnst, silent[:256], silent[:256]], (0, dropped, 0, 0))
+
+    # 32x32 with one level at (31, 31), 40 empty subblocks, then 23 dense subblocks near DC
+    config = dq.UnitConfig(stream.next_tag(), 0, 0, 3, 3, scale, shift, 12000, 0b0001, (0,) * 4, (0,) * 4)
+    sparse = [0] * 1024
+    sparse[1023] = 1300
+    for n, (x, y) in enumerate(dq.scan_positions(5, 5)[:23 * 16]):
+        sparse[n] = int(rng.gauss(0, 1500 * 0.95 ** (x + y)))
+    stream.unit(config, [sparse, silent, silent, silent])
+    return [stream]
+
+
 SCENARIOS = [
     ("workload", workload),
     ("mixed", mixed),
@@ -368,6 +433,7 @@ SCENARIOS = [
     ("reset_core", lambda: resets("reset_core", 808)),
     ("reset_ent", lambda: resets("reset_ent", 818)),
     ("reset_both", lambda: resets("reset_both", 828)),
+    ("review", review),
 ]
 
 
