@@ -58,19 +58,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=mixed",
       "+test=shapes",
       "+test=masks",
-      "+test=backpressure +seed=3",
+      "+test=review",
+      "+test=backpressure +seed=1",
       "+test=slots",
       "+test=extremes",
-      "+test=reset_core +seed=5 +resets=4",
-      "+test=reset_ent +seed=6 +resets=4",
-      "+test=reset_both +seed=7 +resets=4"
-    ]
+      "+test=reset_core +seed=1",
+      "+test=reset_ent +seed=2",
+      "+test=reset_both +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dq_model.py",

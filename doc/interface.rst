@@ -167,7 +167,7 @@ entropy alone   ``lvl_valid`` is low during the reset. The level FIFO is emptied
 both            Both of the above.
 ==============  ===========================================================================
 
-A transfer on a port is never accepted while the logic behind it is in reset. The logic enters reset when the synchronized reset reaches it, at most 4 cycles of its clock after the port falls, and ``in_ready`` and ``lvl_valid`` are low from that cycle. ``in_ready`` rises again only when the lanes and the FIFO handshake are out of reset, at least 4 cycles after the synchronized core reset ends, and ``lvl_valid`` stays low until the FIFO handshake ends. The abort beat has ``end`` and ``abort`` set, ``count`` 3 and levels 0, and follows only when a start beat was accepted without its end beat. An entropy reset clears that record, so a reset of both domains gives no abort beat.
+A transfer on a port is never accepted while the logic behind it is in reset. The logic enters reset when the synchronized reset reaches it, at most 4 cycles of its clock after the port falls, and ``in_ready`` and ``lvl_valid`` are low from that cycle. ``in_ready`` rises again only when the lanes and the FIFO handshake are out of reset, at least 4 cycles after the synchronized core reset ends. During a core reset alone the entropy side is not in reset, so a level beat on offer stays on offer until it is accepted, and no new beat but the abort beat follows until the FIFO handshake ends. During an entropy reset ``lvl_valid`` is low. The abort beat has ``end`` and ``abort`` set, ``count`` 3 and levels 0, and follows only when a start beat was accepted without its end beat. An entropy reset clears that record, so a reset of both domains gives no abort beat.
 
 Lane ports
 ----------

@@ -41,6 +41,7 @@ module dq_level_fifo #(
   logic load;
   logic pop;
   logic in_unit;
+  logic in_unit_now;
   logic abort_pending;
   logic abort;
 
@@ -108,7 +109,7 @@ module dq_level_fifo #(
 
   assign empty = (read_gray == write_gray_ent);
   assign load = !ent_hold && (!lvl_valid || lvl_ready);
-  assign abort = abort_pending && in_unit;
+  assign abort = abort_pending && in_unit_now;
   assign pop = load && !abort && !empty;
   assign read_bin_next = read_bin + 1'b1;
 
@@ -128,7 +129,9 @@ module dq_level_fifo #(
       lvl_valid <= 1'b0;
       lvl_data <= '0;
     end else if (ent_hold) begin
-      lvl_valid <= 1'b0;
+      if (lvl_ready) begin
+        lvl_valid <= 1'b0;
+      end
     end else if (load) begin
       lvl_valid <= abort || !empty;
       if (abort) begin
@@ -141,16 +144,25 @@ module dq_level_fifo #(
 
   // partly delivered unit
   // A core handshake leaves abort_pending set, and the abort beat is sent only
-  // if the last beat accepted before it was not an end beat.
+  // if the last beat accepted before it was not an end beat. A beat on offer
+  // when the handshake starts stays until it is accepted, so the unit state
+  // includes a beat accepted in the same cycle.
+  always_comb begin
+    in_unit_now = in_unit;
+    if (lvl_valid && lvl_ready) begin
+      if (lvl_data[65]) begin
+        in_unit_now = 1'b0;
+      end else if (lvl_data[64]) begin
+        in_unit_now = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge ent_clk) begin
     if (ent_rst) begin
       in_unit <= 1'b0;
-    end else if (lvl_valid && lvl_ready) begin
-      if (lvl_data[65]) begin
-        in_unit <= 1'b0;
-      end else if (lvl_data[64]) begin
-        in_unit <= 1'b1;
-      end
+    end else begin
+      in_unit <= in_unit_now;
     end
   end
 
