@@ -1,0 +1,176 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+THREADS ?= 4
+CANDIDATE_LEVELS ?= 2
+
+export FLOW_DIR := flow
+export THREADS
+
+LANE := build/lane
+ENGINE := build/engine
+STAMP := $(PYTHON) scripts/stamp.py
+OPENROAD := openroad -no_init -exit
+LOAD := flow/load.tcl
+
+LANE_RTL = $(filter-out rtl/dq_lane_pipe.sv,$(sort $(wildcard rtl/dq_lane*.sv))) rtl/dq_sram.sv rtl/dq_clock_gate.sv rtl/dq_sync.sv
+ENGINE_RTL = $(sort $(wildcard rtl/*.sv))
+
+# lane floorplan
+LANE_UTILIZATION := 0.55
+HOLD_BUFFERS_PER_INPUT := 5
+# growth from the scan netlist to the placed lane, measured on the first placement
+PLACE_GROWTH := 0.13
+LANE_CHANNEL := 8.016
+TOP_CHANNEL := 18
+SRAM_CHANNEL := 8
+SURVIVOR_EAST_GAP := 7
+SURVIVOR_SRAMS := *surv*
+COEFFICIENT_SRAMS := *coef*
+LANE_FLOORPLAN := LANE_UTILIZATION=$(LANE_UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) PLACE_GROWTH=$(PLACE_GROWTH) \
+  LANE_CHANNEL=$(LANE_CHANNEL) TOP_CHANNEL=$(TOP_CHANNEL) SRAM_CHANNEL=$(SRAM_CHANNEL) \
+  SURVIVOR_EAST_GAP=$(SURVIVOR_EAST_GAP) SURVIVOR_SRAMS='$(SURVIVOR_SRAMS)' COEFFICIENT_SRAMS='$(COEFFICIENT_SRAMS)'
+
+# placement
+LANE_DENSITY := 0.62
+ENGINE_DENSITY := 0.60
+PLACE := flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl
+
+PYTHON_EXE ?= python3
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-count \
+  engine-synth engine-floorplan engine-pdn engine-place engine-route-trial \
+  ci-flow floorplan-check clean-flow FORCE
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+lane-abstract: $(LANE)/dq_lane.lef $(LANE)/dq_lane_SS.lib $(LANE)/dq_lane_FF.lib
+
+# lane synthesis
+$(LANE)/1_synth.hash: FORCE
+	@$(STAMP) $@ $(LANE_RTL) flow/synth.tcl -- CANDIDATE_LEVELS=$(CANDIDATE_LEVELS)
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.hash
+	DESIGN=dq_lane BUILD=$(LANE) SYNTH_PERIOD=1250 PARAMETERS="CANDIDATE_LEVELS=$(CANDIDATE_LEVELS)" \
+	  RTL_FILES="$(LANE_RTL)" yosys -q -l $(LANE)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/synth_summary.py dq_lane $(LANE)/1_synth.v | tee $(LANE)/synth_summary.txt
+
+# first synthesis count for each candidate level setting
+lane-count:
+	for levels in 1 2 3; do \
+	  mkdir -p build/flow-count/levels$$levels; \
+	  DESIGN=dq_lane BUILD=build/flow-count/levels$$levels SYNTH_PERIOD=1250 PARAMETERS="CANDIDATE_LEVELS=$$levels" \
+	    RTL_FILES="$(LANE_RTL)" yosys -q -l build/flow-count/levels$$levels/1_synth.log -c flow/synth.tcl || exit 1; \
+	done
+	$(PYTHON) scripts/synth_summary.py --table build/flow-count/levels1/1_synth.v build/flow-count/levels2/1_synth.v \
+	  build/flow-count/levels3/1_synth.v | tee build/flow-count/count.txt
+
+# lane floorplan, grid and placement
+$(LANE)/2_floorplan.hash: $(LANE)/1_synth.v FORCE
+	@$(STAMP) $@ $(LANE)/1_synth.v flow/floorplan_lane.tcl $(LOAD) -- $(LANE_FLOORPLAN)
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.hash
+	BUILD=$(LANE) $(LANE_FLOORPLAN) $(OPENROAD) flow/floorplan_lane.tcl 2>&1 | tee $(LANE)/2_floorplan.log
+
+$(LANE)/3_pdn.hash: $(LANE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(LANE)/2_floorplan.odb flow/pdn_lane.tcl $(LOAD)
+
+$(LANE)/3_pdn.odb: $(LANE)/3_pdn.hash
+	BUILD=$(LANE) $(OPENROAD) flow/pdn_lane.tcl 2>&1 | tee $(LANE)/3_pdn.log
+
+LANE_PLACE := SDC=constraints/dq_lane.sdc TOP_SIGNAL_LAYER=M6 PLACE_DENSITY=$(LANE_DENSITY) SCAN_STITCH=1
+
+$(LANE)/4_place.hash: $(LANE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
+
+$(LANE)/4_place.odb: $(LANE)/4_place.hash
+	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_place.log
+
+$(LANE)/4_1_global.hash: $(LANE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
+
+$(LANE)/4_1_global.odb: $(LANE)/4_1_global.hash
+	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_1_global.log
+
+# lane abstract, one corner a session
+$(LANE)/abstract.hash: $(LANE)/4_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/abstract.tcl $(LOAD) constraints/dq_lane.sdc
+
+$(LANE)/dq_lane_%.lib: $(LANE)/abstract.hash
+	BUILD=$(LANE) CORNERS=$* SDC=constraints/dq_lane.sdc $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/abstract_$*.log
+
+$(LANE)/dq_lane.lef: $(LANE)/dq_lane_SS.lib
+
+engine-synth: $(ENGINE)/1_synth.v
+engine-floorplan: $(ENGINE)/2_floorplan.odb
+engine-pdn: $(ENGINE)/3_pdn.odb
+engine-place: $(ENGINE)/4_place.odb
+engine-route-trial: $(ENGINE)/cut_congestion.txt
+
+# engine synthesis, the lane a black box
+$(ENGINE)/1_synth.hash: FORCE
+	@$(STAMP) $@ $(ENGINE_RTL) flow/synth.tcl
+
+$(ENGINE)/1_synth.v: $(ENGINE)/1_synth.hash
+	DESIGN=dq_engine BUILD=$(ENGINE) SYNTH_PERIOD=1250 BLACKBOXES=dq_lane \
+	  RTL_FILES="$(ENGINE_RTL)" yosys -q -l $(ENGINE)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/synth_summary.py dq_engine $(ENGINE)/1_synth.v | tee $(ENGINE)/synth_summary.txt
+
+# engine floorplan, grid and placement on the lane abstract
+ENGINE_VIEWS := BLOCK_LEFS=$(LANE)/dq_lane.lef BLOCK_LIBS_SS=$(LANE)/dq_lane_SS.lib BLOCK_LIBS_FF=$(LANE)/dq_lane_FF.lib
+LANE_VIEWS := $(LANE)/dq_lane.lef $(LANE)/dq_lane_SS.lib $(LANE)/dq_lane_FF.lib
+ENGINE_FLOORPLAN := LANE_CHANNEL=$(LANE_CHANNEL) TOP_CHANNEL=$(TOP_CHANNEL) SRAM_CHANNEL=$(SRAM_CHANNEL) \
+  CONTEXT_SRAMS='*ctx*' LEVEL_SRAMS='*lvl*' CONTEXT_SRAM_X=24 NOTCH_PIN_PITCH=0.768
+
+$(ENGINE)/2_floorplan.hash: $(ENGINE)/1_synth.v $(LANE_VIEWS) FORCE
+	@$(STAMP) $@ $(ENGINE)/1_synth.v $(LANE_VIEWS) flow/floorplan_engine.tcl flow/scan_swap.tcl $(LOAD) -- $(ENGINE_FLOORPLAN)
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/2_floorplan.hash
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_FLOORPLAN) $(OPENROAD) flow/floorplan_engine.tcl 2>&1 | tee $(ENGINE)/2_floorplan.log
+
+$(ENGINE)/3_pdn.hash: $(ENGINE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/2_floorplan.odb flow/pdn_engine.tcl $(LOAD)
+
+$(ENGINE)/3_pdn.odb: $(ENGINE)/3_pdn.hash
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(OPENROAD) flow/pdn_engine.tcl 2>&1 | tee $(ENGINE)/3_pdn.log
+
+ENGINE_PLACE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 PLACE_DENSITY=$(ENGINE_DENSITY) SCAN_STITCH=0
+
+$(ENGINE)/4_place.hash: $(ENGINE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_PLACE)
+
+$(ENGINE)/4_place.odb: $(ENGINE)/4_place.hash
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(ENGINE)/4_place.log
+
+# global-route trial, read at the channel cut 10 um east of the inner corner
+$(ENGINE)/cut_congestion.txt: $(ENGINE)/4_place.odb flow/global_route.tcl
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 \
+	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(ENGINE)/5_global_route.log
+	$(PYTHON) scripts/cut_congestion.py $(ENGINE)/route.guide $(ENGINE)/floorplan.rpt 10 | tee $@
+
+# small pictures of the placed levels
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+build/%/placed.png: build/%/4_place.odb
+	$(PYTHON_EXE) scripts/layout_picture.py build/$*/4_place.def $@ $(PICTURE_LEFS) $(wildcard $(LANE)/dq_lane.lef)
+
+# ci: the lane through global placement, with the design checks
+ci-flow:
+	$(MAKE) $(LANE)/4_1_global.odb
+	$(MAKE) floorplan-check LEVEL=lane ODB=$(LANE)/4_1_global.odb
+
+LEVEL ?= lane
+ODB ?= build/$(LEVEL)/4_place.odb
+floorplan-check:
+	openroad -python -exit scripts/check_floorplan.py $(LEVEL) $(ODB) 2>&1 | tee build/$(LEVEL)/floorplan_check.txt
+
+clean-flow:
+	rm -rf $(LANE) $(ENGINE)
+
+$(shell mkdir -p $(LANE) $(ENGINE))
+
+include check.mk

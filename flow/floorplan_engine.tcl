@@ -1,0 +1,168 @@
+source $::env(FLOW_DIR)/load.tcl
+read_verilog $out/1_synth.v
+link_design dq_engine
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# outline from the lane abstract
+# W = 4w + 3c, and the lane row with the top channel fills the south leg
+set lane_master [$db findMaster dq_lane]
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set channel $::env(LANE_CHANNEL)
+set width [expr {4 * $lane_width + 3 * $channel}]
+set height [expr {$width / 2}]
+set leg [expr {$width / 4}]
+set top_channel [expr {$leg - $lane_height}]
+if {$top_channel < $::env(TOP_CHANNEL)} {
+  utl::error FLW 40 "top channel [format %.2f $top_channel] um is below the planned $::env(TOP_CHANNEL) um"
+}
+set corner_x [expr {$width / 2}]
+set corner_y $leg
+
+set report [open $out/floorplan.rpt w]
+puts $report "lane_width_um [format %.3f $lane_width]"
+puts $report "lane_height_um [format %.3f $lane_height]"
+puts $report "width_um [format %.3f $width]"
+puts $report "height_um [format %.3f $height]"
+puts $report "top_channel_um [format %.3f $top_channel]"
+close $report
+
+# odb takes a polygonal die, so the outline is the L itself and the rows
+# leave out the notch; the core stands two rows in
+set margin 0.540
+set die [list 0 0 $width 0 $width $leg $corner_x $leg $corner_x $height 0 $height]
+set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$leg - $margin}] \
+  [expr {$corner_x - $margin}] [expr {$leg - $margin}] [expr {$corner_x - $margin}] [expr {$height - $margin}] \
+  $margin [expr {$height - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# the notch belongs to the entropy coder's macro; the router's grid covers the
+# whole box, so every layer is obstructed there
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [[$db getTech] findLayer $name]
+  odb::dbObstruction_create $block $layer [expr {round($corner_x * $dbu)}] [expr {round($leg * $dbu)}] \
+    [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+}
+
+# lanes in one row along the south leg
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dq_lane"} {
+    lappend lanes [$inst getName]
+  }
+}
+set lanes [lsort -dictionary $lanes]
+if {[llength $lanes] != 4} {
+  utl::error FLW 41 "dq_engine holds [llength $lanes] lanes, not 4"
+}
+# the lanes reach the die edge, outside the core margin, which place_macro
+# refuses, so they are placed in odb; w + c is a multiple of the M5 pitch,
+# so every lane's pins stay on the top's tracks
+set index 0
+foreach name $lanes {
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr {round($index * ($lane_width + $channel) * $dbu)}] 0
+  incr index
+}
+
+# top srams
+# the context store stands west beside the input pins, the level queue at the
+# inner corner; each pair faces a shared channel
+set sram_master [$db findMaster fakeram_256x64]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_channel $::env(SRAM_CHANNEL)
+set pairs {}
+foreach pattern [list $::env(CONTEXT_SRAMS) $::env(LEVEL_SRAMS)] {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != 2} {
+    utl::error FLW 42 "srams matching $pattern are {$names}, not a pair"
+  }
+  lappend pairs [lsort $names]
+}
+set context_x $::env(CONTEXT_SRAM_X)
+set context_y [expr {$height - $margin - 2 - $sram_height}]
+set level_x [expr {$corner_x - $margin - 2 - 2 * $sram_width - $sram_channel}]
+set level_y [expr {$leg + 2}]
+foreach pair $pairs {x y} [list $context_x $context_y $level_x $level_y] {
+  place_macro -macro_name [lindex $pair 0] -location "$x $y" -orientation MY
+  place_macro -macro_name [lindex $pair 1] -location "[expr {$x + $sram_width + $sram_channel}] $y" -orientation R0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# pins
+# place_pins does not take a polygonal die, so every group is laid out here,
+# one pin per step along its edge from a start point
+proc place_row {names layer x y step_x step_y size} {
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size $size
+    set x [expr {$x + $step_x}]
+    set y [expr {$y + $step_y}]
+  }
+}
+proc pins_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set upright {0.048 0.384}
+set flat {0.384 0.048}
+
+# level stream and entropy clock on the notch edges
+# ent_clk takes the inner corner, and the level pins alternate outward between
+# the south notch edge (M5) and the west notch edge (M4)
+set pitch $::env(NOTCH_PIN_PITCH)
+place_pin -pin_name ent_clk -layer M5 -location "[expr {$corner_x + 1.008}] [expr {$leg - 0.192}]" -pin_size $upright
+set south {}
+set west {}
+foreach {first second} [pins_matching lvl_*] {
+  lappend south $first
+  if {$second ne ""} {
+    lappend west $second
+  }
+}
+place_row $south M5 [expr {$corner_x + 2.016}] [expr {$leg - 0.192}] $pitch 0 $upright
+place_row $west M4 [expr {$corner_x - 0.192}] [expr {$leg + 2.016}] 0 $pitch $flat
+
+# core clock and decision port at the foot of the channel between lanes 1 and 2
+# the decision pins take M7 on both sides of the clock, above the lane edges
+set foot [expr {2 * $lane_width + 1.5 * $channel}]
+set decision [pins_matching dec_*]
+set half [expr {[llength $decision] / 2}]
+set dec_pitch 0.256
+place_pin -pin_name core_clk -layer M7 -location "$foot 0.192" -pin_size {0.064 0.384}
+place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - $half * $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
+place_row [lrange $decision $half end] M7 [expr {$foot + $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
+
+# input stream, then scan and resets, down the west edge of the top region
+set west_pitch 0.48
+set inputs [concat [pins_matching in_valid] [pins_matching in_ready] [pins_matching in_data*]]
+place_row $inputs M4 0.192 [expr {$height - 4}] 0 -$west_pitch $flat
+set test [concat [pins_matching *_rst_n] [pins_matching scan_en] [pins_matching scan_in*] [pins_matching scan_out*]]
+place_row $test M4 0.192 [expr {$height - 8 - [llength $inputs] * $west_pitch}] 0 -$west_pitch $flat
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+write_db $out/2_floorplan.odb

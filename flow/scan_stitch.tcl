@@ -1,0 +1,68 @@
+# chains by location
+# flops are taken in 10 um bands from south to north, west to east and back
+# in turn, and the run is cut into as many chains as there are scan inputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {10 * $dbu}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+if {$chains == 0 || [llength $flops] < $chains} {
+  utl::error FLW 30 "[llength $flops] scan flops for $chains scan inputs"
+}
+set length [expr {int(ceil(double([llength $flops]) / $chains))}]
+
+set report [open $out/scan_chains.rpt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  foreach member $members {
+    set inst [lindex $member 2]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # the last flop drives the scan output, and a tie cell left without a load goes
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set old [$output getNet]
+  $output disconnect
+  $output connect $net
+  if {$old ne "NULL" && $old ne $net} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  puts $report "chain $chain length [llength $members] first [[lindex $members 0 2] getName] last [[lindex $members end 2] getName]"
+}
+close $report
