@@ -202,7 +202,13 @@ module dq_packet #(
         first_coef <= 1'b0;
         if (!beat_index[3]) begin
           beat_index <= beat_index + 1'b1;
-          discard_bits[12*beat_index[2:0] +: 12] <= head[75:64];
+          // a select per part, because a computed part-select base of this width
+          // was read differently by synthesis and by simulation
+          for (int part = 0; part < 8; part++) begin
+            if (beat_index[2:0] == 3'(part)) begin
+              discard_bits[12*part +: 12] <= head[75:64];
+            end
+          end
         end
       end
     end
