@@ -14,6 +14,7 @@
     "rtl/dq_lane_rate.sv",
     "rtl/dq_lane_result.sv",
     "rtl/dq_lane_scan.sv",
+    "rtl/dq_lane_store_copy.sv",
     "rtl/dq_lane_trace.sv",
     "rtl/dq_level_buffer.sv",
     "rtl/dq_level_fifo.sv",

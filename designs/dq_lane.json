@@ -9,6 +9,7 @@
     "rtl/dq_lane_rate.sv",
     "rtl/dq_lane_result.sv",
     "rtl/dq_lane_scan.sv",
+    "rtl/dq_lane_store_copy.sv",
     "rtl/dq_lane_trace.sv",
     "rtl/dq_sram.sv",
     "rtl/dq_clock_gate.sv",

@@ -216,4 +216,4 @@ Port                   Dir   Width  Use
 
 A unit's ``cfg_valid`` comes at least one cycle before its ``coef_start``, and the fields hold until the next ``cfg_valid``, which comes no earlier than 16 cycles after ``coef_start``. ``trace_start`` comes only while traceback is idle, at least 2 cycles after the previous ``trace_end``. ``cost_valid`` comes exactly 10 cycles after the cycle in which ``coef_end`` is at the port. Coefficients of a unit can come with gaps, since the input stream can pause inside a unit, and the lane processes them in order without back-pressure and without adding to the latency of ``cost_valid``. Units come back to back: with ``coef_end`` in cycle t, the next unit's ``cfg_valid`` can come in cycle t+1 and its ``coef_start`` in cycle t+2, while the previous unit is still in the lane's pipeline, so every stage must use its own unit's configuration. The lane accepts such a stream without a stall, because a tree unit of 4x4 units leaves no spare cycle in the 6,536 that 4K60 allows. ``rate_valid`` never comes while a unit is between the lane's input and its rate stage. A disabled lane (``cfg_enable`` low) ignores the unit's coefficients and returns no cost.
 
-The lane's two queues (survivor decisions and coefficient buffer) are each a pair of 256x64 SRAMs addressed as 512 words. Word ``w`` of a unit is at ``(base + w) mod 512``. The survivor word holds, for scan positions ``4w + i``, the decisions of the four states in bits ``16i + 4s + 3`` to ``16i + 4s``. The coefficient word holds, for scan position ``4w + i``, ``lo_0`` in bits 16i+13:16i, ``lo_1 - lo_0`` in bit 16i+14 and the sign in bit 16i+15. Words are written as the trellis finishes them, word ``N/4 - 1`` first, at one word in four cycles, and a write takes precedence over a traceback read of the same SRAM. Traceback reads word 0 first and returns one word of levels per cycle when it is not held back by a write, ending with the word that holds the last position. The top frees a unit's words when its traceback ends. Tracebacks run one at a time in unit order, and a unit without traceback frees its words in unit order too, so that no new unit can overwrite the words of a unit still waiting for its traceback.
+The lane's two queues (survivor decisions and coefficient buffer) are each a pair of 256x64 SRAMs addressed as 512 words. Word ``w`` of a unit is at ``(base + w) mod 512``. The survivor word holds, for scan positions ``4w + i``, the decisions of the four states in bits ``16i + 4s + 3`` to ``16i + 4s``. The coefficient word holds, for scan position ``4w + i``, ``lo_0`` in bits 16i+13:16i, ``lo_1 - lo_0`` in bit 16i+14 and the sign in bit 16i+15. Words are written as the trellis finishes them, word ``N/4 - 1`` first, at most one word in four cycles, and a write takes precedence over a traceback read of the same SRAM. Traceback reads word 0 first and returns one word of levels per cycle when it is not held back by a write, ending with the word that holds the last position. The top frees a unit's words when its traceback ends. Tracebacks run one at a time in unit order, and a unit without traceback frees its words in unit order too, so that no new unit can overwrite the words of a unit still waiting for its traceback.

@@ -91,7 +91,7 @@ The lane runs in this order.
 2. Front end (``dq_lane_front``): scaling of the coefficient, the candidate levels of Q0 and Q1 and the distortion cost of each.
 3. Rate precompute (``dq_lane_rate``): the rate table, written while the snapshot packet streams in, and for each position every context cost that any state can select, so that each candidate's rate is ready before the add-compare-select needs it. Front end and rate precompute share five stages.
 4. Rate-context tracking (``dq_lane_context``): for each state the level store, the template sums for the next coefficient, the bin budget, the coded-subblock map and the zero-subblock terms.
-5. Add-compare-select (``dq_lane_acs``): the one-cycle recurrence. The next coefficient's template sums are formed speculatively for every predecessor and candidate during the cycle, so the register-to-register loop is a context-selected rate, one add, the compare tree and the select.
+5. Add-compare-select (``dq_lane_acs``): the one-cycle recurrence. The next coefficient's template sums are formed speculatively for every predecessor and candidate during the cycle, so the register-to-register loop is a context-selected rate, one add, the compare tree and the select. The operand selects are registered per state together with the next position's flags, and the survivor select is formed again in each group of level-store bits (``dq_lane_store_copy``), so that its fan-out does not lengthen the loop. A position is taken only when the next one is already in the last front-end stage, or when it is the unit's last, so a gap in the coefficients holds the recurrence without adding latency.
 6. Minimum over the end states and the cost output register.
 7. Traceback (``dq_lane_trace``): at the end of a unit in the winning lane, the decisions are read back from the survivor memory, four coefficients per word and per cycle, and the levels are rebuilt from the coefficient buffer.
 
@@ -129,7 +129,7 @@ Unit                   Function
 
 ``rate_`` and the shared ``cfg_`` fields run once along the channel with a tap for each lane, and the traceback returns of lanes 2 and 3 are merged in the channel, since only one lane traces back at a time. Only the winning lane traces back. The decision path never waits on the level path, so back-pressure on the level stream stops new units at ``in_ready`` and never delays a decision.
 
-Clock gating covers idle and disabled lanes, the rate-table words on their writes, traceback, the rate builder and the level buffer.
+Clock gating covers idle and disabled lanes, the rate-table words on their writes, the lane's last front-end stage and its add-compare-select state (both held while a gap in the coefficients leaves no next position), traceback, the rate builder, the level buffer and the level FIFO's entries.
 
 Latency and throughput
 ----------------------

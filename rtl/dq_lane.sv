@@ -46,6 +46,7 @@ module dq_lane #(
   localparam int PAIRS = (CANDIDATE_LEVELS + 1) / 2;
   localparam int NONZERO = 2 * PAIRS;
   localparam int CANDIDATES = 4 * (1 + NONZERO) + NONZERO;
+  localparam int CHOICES = 1 + 3 * PAIRS;
 
   // input registers
   logic        rst;
@@ -115,7 +116,10 @@ module dq_lane #(
   logic       first5;
   logic       result_active;
   logic       trace_active;
+  logic       consume;
   logic       pipe_clk;
+  logic       stage5_clk;
+  logic       acs_clk;
   logic       trace_clk;
 
   assign lane_valid = coef_valid_q & cfg_enable_q;
@@ -125,6 +129,21 @@ module dq_lane #(
     .enable     (rst | lane_valid | (|stage_valid) | result_active),
     .test_enable(scan_en),
     .gated_clk  (pipe_clk)
+  );
+
+  // stage 5 is always free when stage 4 holds a position
+  dq_clock_gate u_stage5_gate (
+    .clk        (core_clk),
+    .enable     (rst | stage_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk  (stage5_clk)
+  );
+
+  dq_clock_gate u_acs_gate (
+    .clk        (core_clk),
+    .enable     (rst | consume),
+    .test_enable(scan_en),
+    .gated_clk  (acs_clk)
   );
 
   dq_clock_gate u_trace_gate (
@@ -141,6 +160,9 @@ module dq_lane #(
   logic       chroma3;
   logic [4:0] diagonal3;
   logic       flag_entry4;
+  logic       coded4;
+  logic       flag_subblock4;
+  logic       local0_4;
   logic [1:0] lx4;
   logic [1:0] ly4;
   logic [2:0] sx4;
@@ -148,7 +170,6 @@ module dq_lane #(
   logic       last5;
   logic       coded5;
   logic       start_ok5;
-  logic       flag_subblock5;
   logic       local15_5;
   logic       local0_5;
   logic       tap_next5;
@@ -161,6 +182,7 @@ module dq_lane #(
 
   dq_lane_scan u_scan (
     .clk            (pipe_clk),
+    .stage5_clk     (stage5_clk),
     .rst            (rst),
     .coef_valid     (lane_valid),
     .coef_first     (coef_start_q),
@@ -173,6 +195,7 @@ module dq_lane #(
     .cfg_chroma     (cfg_chroma_q),
     .cfg_base       (cfg_base_q),
     .stage_valid    (stage_valid),
+    .consume        (consume),
     .unit_start1    (unit_start1),
     .unit_start2    (unit_start2),
     .unit_start3    (unit_start3),
@@ -183,6 +206,9 @@ module dq_lane #(
     .chroma3        (chroma3),
     .diagonal3      (diagonal3),
     .flag_entry4    (flag_entry4),
+    .coded4         (coded4),
+    .flag_subblock4 (flag_subblock4),
+    .local0_4       (local0_4),
     .lx4            (lx4),
     .ly4            (ly4),
     .sx4            (sx4),
@@ -190,7 +216,6 @@ module dq_lane #(
     .last5          (last5),
     .coded5         (coded5),
     .start_ok5      (start_ok5),
-    .flag_subblock5 (flag_subblock5),
     .local15_5      (local15_5),
     .local0_5       (local0_5),
     .tap_next5      (tap_next5),
@@ -214,6 +239,7 @@ module dq_lane #(
     .CANDIDATE_LEVELS(CANDIDATE_LEVELS)
   ) u_front (
     .clk        (pipe_clk),
+    .stage5_clk (stage5_clk),
     .coef       (coef_data_q),
     .cfg_scale  (cfg_scale_q),
     .cfg_shift  (cfg_shift_q),
@@ -244,6 +270,7 @@ module dq_lane #(
     .CANDIDATE_LEVELS(CANDIDATE_LEVELS)
   ) u_rate (
     .clk              (pipe_clk),
+    .stage5_clk       (stage5_clk),
     .core_clk         (core_clk),
     .scan_en          (scan_en),
     .rate_valid       (rate_valid_q),
@@ -280,9 +307,9 @@ module dq_lane #(
   logic [CANDIDATES-1:0][3:0] candidate_rice0;
   logic [CANDIDATES-1:0]      candidate_enter_ctx;
   logic [3:0]                 state_nonzero;
-  logic [3:0][2:0]            pick;
-  logic [3:0][3:0]            pick_stored;
-  logic [3:0]                 pick_nonzero;
+  logic [3:0][CHOICES-1:0]      choice_win;
+  logic [3:0][CHOICES-1:0][3:0] choice_stored;
+  logic [3:0][CHOICES-1:0]      choice_nonzero;
   logic [15:0]                decision;
   logic [3:0]                 state_valid;
   logic [3:0][23:0]           state_cost;
@@ -291,13 +318,15 @@ module dq_lane #(
   dq_lane_acs #(
     .CANDIDATE_LEVELS(CANDIDATE_LEVELS)
   ) u_acs (
-    .clk                (pipe_clk),
+    .clk                (acs_clk),
     .pos_first          (first5),
     .pos_coded          (coded5),
     .pos_start_ok       (start_ok5),
-    .pos_flag_subblock  (flag_subblock5),
     .pos_local15        (local15_5),
     .pos_local0         (local0_5),
+    .next_coded         (coded4),
+    .next_flag_subblock (flag_subblock4),
+    .next_local0        (local0_4),
     .slot_valid         (slot_valid5),
     .slot_index         (slot_index5),
     .slot_over1         (slot_over1_5),
@@ -316,9 +345,9 @@ module dq_lane #(
     .candidate_rice0    (candidate_rice0),
     .candidate_enter_ctx(candidate_enter_ctx),
     .state_nonzero      (state_nonzero),
-    .pick               (pick),
-    .pick_stored        (pick_stored),
-    .pick_nonzero       (pick_nonzero),
+    .choice_win         (choice_win),
+    .choice_stored      (choice_stored),
+    .choice_nonzero     (choice_nonzero),
     .decision           (decision),
     .state_valid        (state_valid),
     .state_cost         (state_cost),
@@ -328,7 +357,7 @@ module dq_lane #(
   dq_lane_context #(
     .CANDIDATE_LEVELS(CANDIDATE_LEVELS)
   ) u_context (
-    .clk                (pipe_clk),
+    .clk                (acs_clk),
     .pos_local0         (local0_5),
     .pos_tap_next       (tap_next5),
     .pos_lx             (lx5),
@@ -342,9 +371,9 @@ module dq_lane #(
     .slot_stored        (slot_stored5),
     .slot_sum1          (slot_sum1_5),
     .state_nonzero      (state_nonzero),
-    .pick               (pick),
-    .pick_stored        (pick_stored),
-    .pick_nonzero       (pick_nonzero),
+    .choice_win         (choice_win),
+    .choice_stored      (choice_stored),
+    .choice_nonzero     (choice_nonzero),
     .candidate_sig_index(candidate_sig_index),
     .candidate_level_ctx(candidate_level_ctx),
     .candidate_rice0    (candidate_rice0),
@@ -355,7 +384,7 @@ module dq_lane #(
   dq_lane_result u_result (
     .clk        (pipe_clk),
     .rst        (rst),
-    .unit_last  (stage_valid[5] & last5),
+    .unit_last  (consume & last5),
     .state_valid(state_valid),
     .state_cost (state_cost),
     .zero_cost  (zero_path_cost),
@@ -375,9 +404,9 @@ module dq_lane #(
 
   dq_lane_queue u_queue (
     .core_clk     (core_clk),
-    .clk          (pipe_clk),
+    .clk          (acs_clk),
     .rst          (rst),
-    .write_next   (stage_valid[5] & word_end5),
+    .write_next   (consume & word_end5),
     .write_addr   (word_addr5),
     .coef_word    (coef_word5),
     .decision     (decision),

@@ -4,16 +4,20 @@ module dq_lane_acs #(
   localparam int NONZERO = 2 * PAIRS,
   localparam int SLOTS = 1 + NONZERO,
   localparam int PRED_CANDIDATES = 4 * SLOTS,
-  localparam int CANDIDATES = PRED_CANDIDATES + NONZERO
+  localparam int CANDIDATES = PRED_CANDIDATES + NONZERO,
+  localparam int CHOICES = 1 + 3 * PAIRS
 ) (
   input  logic                                 clk,
 
   input  logic                                 pos_first,
   input  logic                                 pos_coded,
   input  logic                                 pos_start_ok,
-  input  logic                                 pos_flag_subblock,
   input  logic                                 pos_local15,
   input  logic                                 pos_local0,
+
+  input  logic                                 next_coded,
+  input  logic                                 next_flag_subblock,
+  input  logic                                 next_local0,
 
   input  logic [1:0][NONZERO-1:0]              slot_valid,
   input  logic [1:0][NONZERO-1:0][1:0]         slot_index,
@@ -36,9 +40,9 @@ module dq_lane_acs #(
   input  logic [CANDIDATES-1:0]                candidate_enter_ctx,
 
   output logic [3:0]                           state_nonzero,
-  output logic [3:0][2:0]                      pick,
-  output logic [3:0][3:0]                      pick_stored,
-  output logic [3:0]                           pick_nonzero,
+  output logic [3:0][CHOICES-1:0]              choice_win,
+  output logic [3:0][CHOICES-1:0][3:0]         choice_stored,
+  output logic [3:0][CHOICES-1:0]              choice_nonzero,
 
   output logic [15:0]                          decision,
   output logic [3:0]                           state_valid,
@@ -68,6 +72,47 @@ module dq_lane_acs #(
     return PRED_CANDIDATES + PAIRS + k - 1 - PAIRS;
   endfunction
 
+  // Operand selects of each state for its next position, registered with that position's flags.
+  // The flags come from stage 4, which holds the next position whenever a position other than the
+  // last of its unit is taken, and after the last one every predecessor is invalid anyway.
+  typedef struct packed {
+    logic            restore;
+    logic [3:0][1:0] zero_sig;
+    logic [3:0][1:0] zero_bypass;
+    logic [1:0]      zero_flag;
+    logic [3:0][1:0] level_sig;
+    logic [1:0]      level_bypass;
+    logic [7:0]      level;
+    logic [3:0]      rice;
+  } operand_select_t;
+
+  localparam int SELECT_BITS = $bits(operand_select_t);
+
+  function automatic operand_select_t operand_select(input logic coded, input logic restore, input logic ctx_coded,
+                                                     input logic flag_ctx, input logic [3:0] sig_index,
+                                                     input logic [7:0] level_ctx, input logic [3:0] rice0);
+    operand_select_t select;
+    logic [1:0] hot;
+    logic       zero_coded;
+    hot = {flag_ctx, ~flag_ctx};
+    select.restore = restore;
+    zero_coded = coded & ~restore;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        select.zero_sig[k][c] = zero_coded & ctx_coded & sig_index[k] & hot[c];
+        select.zero_bypass[k][c] = zero_coded & ~ctx_coded & rice0[k] & hot[c];
+        select.level_sig[k][c] = coded & ctx_coded & sig_index[k] & hot[c];
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      select.zero_flag[c] = select.restore & hot[c];
+      select.level_bypass[c] = coded & ~ctx_coded & hot[c];
+    end
+    select.level = {8{ctx_coded}} & level_ctx;
+    select.rice = {4{~ctx_coded}} & rice0;
+    return select;
+  endfunction
+
   // state registers
   logic [3:0]             valid_q;
   logic [3:0][23:0]       cost_q;
@@ -78,9 +123,7 @@ module dq_lane_acs #(
   logic [3:0]             ctx_coded_q;
   logic [3:0]             nonzero_q;
   logic [3:0]             flag_ctx_q;
-  logic [3:0][3:0]        sig_index_q;
-  logic [3:0][7:0]        level_ctx_q;
-  logic [3:0][3:0]        rice0_q;
+  operand_select_t [3:0]  select_q;
   logic [23:0]            zero_q;
   logic                   zero_sat_q;
 
@@ -93,12 +136,16 @@ module dq_lane_acs #(
   logic [CANDIDATES-1:0][3:0]       candidate_stored;
   logic [CANDIDATES-1:0]            candidate_flag_ctx;
   logic [CANDIDATES-1:0]            candidate_ctx_coded;
+  operand_select_t [CANDIDATES-1:0] candidate_select;
 
   logic [3:0][23:0]       empty_cost_next;
   logic [3:0][10:0]       entry_budget_next;
 
   logic [23:0]            zero_base;
   logic                   zero_base_sat;
+  logic                   next_restore;
+
+  assign next_restore = next_local0 & next_flag_subblock;
 
   assign zero_base = pos_first ? 24'd0 : zero_q;
   assign zero_base_sat = ~pos_first & zero_sat_q;
@@ -108,12 +155,10 @@ module dq_lane_acs #(
     localparam int QUANT = p / 2;
     localparam int SET = (p < 2) ? 0 : p - 1;
 
-    logic [1:0] ctx_hot;
     logic       restore;
     logic       pred_valid;
 
-    assign ctx_hot = {flag_ctx_q[p], ~flag_ctx_q[p]};
-    assign restore = pos_local0 & pos_flag_subblock & ~nonzero_q[p];
+    assign restore = select_q[p].restore;
     assign pred_valid = valid_q[p] & ~pos_first;
     assign empty_cost_next[p] = (pos_local15 ? cost_q[p] : empty_cost_q[p]) + {6'd0, zero_cost};
     assign entry_budget_next[p] = pos_local15 ? budget_q[p] : entry_budget_q[p];
@@ -134,31 +179,28 @@ module dq_lane_acs #(
         if (s == 0) begin
           for (int k = 0; k < 4; k++) begin
             for (int c = 0; c < 2; c++) begin
-              sig_part |= {9{pos_coded & ~restore & ctx_coded_q[p] & sig_index_q[p][k] & ctx_hot[c]}}
-                        & sig_cost[0][SET][k][c];
-              sig_part |= {9{pos_coded & ~restore & ~ctx_coded_q[p] & rice0_q[p][k] & ctx_hot[c]}}
-                        & bypass_zero_cost[k][c];
+              sig_part |= {9{select_q[p].zero_sig[k][c]}} & sig_cost[0][SET][k][c];
+              sig_part |= {9{select_q[p].zero_bypass[k][c]}} & bypass_zero_cost[k][c];
             end
           end
           for (int c = 0; c < 2; c++) begin
-            sig_part |= {9{restore & ctx_hot[c]}} & {1'b0, zero_flag_cost[c]};
+            sig_part |= {9{select_q[p].zero_flag[c]}} & {1'b0, zero_flag_cost[c]};
           end
           level_part = zero_cost;
         end else begin
           for (int si = 0; si < 4; si++) begin
             for (int c = 0; c < 2; c++) begin
-              sig_part |= {9{pos_coded & ctx_coded_q[p] & sig_index_q[p][si] & ctx_hot[c]}}
-                        & sig_cost[1][SET][si][c];
+              sig_part |= {9{select_q[p].level_sig[si][c]}} & sig_cost[1][SET][si][c];
             end
           end
           for (int c = 0; c < 2; c++) begin
-            sig_part |= {9{pos_coded & ~ctx_coded_q[p] & ctx_hot[c]}} & {1'b0, bypass_flag_cost[c]};
+            sig_part |= {9{select_q[p].level_bypass[c]}} & {1'b0, bypass_flag_cost[c]};
           end
           for (int k = 0; k < 8; k++) begin
-            level_part |= {18{ctx_coded_q[p] & level_ctx_q[p][k]}} & {3'd0, level_cost[QUANT][Z][k]};
+            level_part |= {18{select_q[p].level[k]}} & {3'd0, level_cost[QUANT][Z][k]};
           end
           for (int r = 0; r < 4; r++) begin
-            level_part |= {18{~ctx_coded_q[p] & rice0_q[p][r]}} & {3'd0, bypass_cost[QUANT][Z][r]};
+            level_part |= {18{select_q[p].rice[r]}} & {3'd0, bypass_cost[QUANT][Z][r]};
           end
         end
       end
@@ -174,7 +216,7 @@ module dq_lane_acs #(
         assign candidate_decision[INDEX] = {1'b0, p[0], 2'd0};
         assign candidate_stored[INDEX] = 4'd0;
         assign candidate_nonzero[INDEX] = nonzero_q[p] & ~pos_local15;
-        assign candidate_budget[INDEX] = (pos_coded && restore) ? entry_budget_q[p]
+        assign candidate_budget[INDEX] = restore ? entry_budget_q[p]
                                  : budget_q[p] - {10'd0, pos_coded & ctx_coded_q[p]};
       end else begin : g_level
         assign candidate_valid[INDEX] = pred_valid & pos_coded & slot_valid[QUANT][Z];
@@ -188,6 +230,10 @@ module dq_lane_acs #(
 
       assign candidate_flag_ctx[INDEX] = pos_local0 ? candidate_enter_ctx[INDEX] : flag_ctx_q[p];
       assign candidate_ctx_coded[INDEX] = |candidate_budget[INDEX][10:2];
+      assign candidate_select[INDEX] = operand_select(next_coded, next_restore & ~candidate_nonzero[INDEX],
+                                                      candidate_ctx_coded[INDEX], candidate_flag_ctx[INDEX],
+                                                      candidate_sig_index[INDEX], candidate_level_ctx[INDEX],
+                                                      candidate_rice0[INDEX]);
     end
   end
 
@@ -209,6 +255,9 @@ module dq_lane_acs #(
     assign candidate_budget[INDEX] = start_budget[z];
     assign candidate_flag_ctx[INDEX] = candidate_enter_ctx[INDEX];
     assign candidate_ctx_coded[INDEX] = |start_budget[z][10:2];
+    assign candidate_select[INDEX] = operand_select(next_coded, 1'b0, candidate_ctx_coded[INDEX],
+                                                    candidate_flag_ctx[INDEX], candidate_sig_index[INDEX],
+                                                    candidate_level_ctx[INDEX], candidate_rice0[INDEX]);
   end
 
   // compare and select per state
@@ -220,10 +269,10 @@ module dq_lane_acs #(
   logic [3:0]        next_ctx_coded;
   logic [3:0][23:0]  next_empty_cost;
   logic [3:0][10:0]  next_entry_budget;
+  logic [3:0][2:0]   pick;
+  logic [3:0]        pick_nonzero;
   logic [3:0]        next_flag_ctx;
-  logic [3:0][3:0]   next_sig_index;
-  logic [3:0][7:0]   next_level_ctx;
-  logic [3:0][3:0]   next_rice0;
+  operand_select_t [3:0] next_select;
 
   for (genvar m = 0; m < 4; m++) begin : g_state
     localparam int LENGTH = list_length(m);
@@ -236,6 +285,15 @@ module dq_lane_acs #(
     for (genvar e = 0; e < LENGTH; e++) begin : g_entry
       assign entry_valid[e] = candidate_valid[list_entry(m, e)];
       assign entry_cost[e] = candidate_cost[list_entry(m, e)];
+      assign choice_win[m][e] = win[e];
+      assign choice_stored[m][e] = candidate_stored[list_entry(m, e)];
+      assign choice_nonzero[m][e] = candidate_nonzero[list_entry(m, e)];
+    end
+
+    for (genvar e = LENGTH; e < CHOICES; e++) begin : g_unused
+      assign choice_win[m][e] = 1'b0;
+      assign choice_stored[m][e] = 4'd0;
+      assign choice_nonzero[m][e] = 1'b0;
     end
 
     // all pairs are compared at once so that the loop holds one comparator level
@@ -259,10 +317,7 @@ module dq_lane_acs #(
       next_budget[m] = '0;
       next_ctx_coded[m] = 1'b0;
       next_flag_ctx[m] = 1'b0;
-      next_sig_index[m] = '0;
-      next_level_ctx[m] = '0;
-      next_rice0[m] = '0;
-      pick_stored[m] = '0;
+      next_select[m] = '0;
       pick_nonzero[m] = 1'b0;
       pick[m] = '0;
       for (int e = 0; e < LENGTH; e++) begin
@@ -272,10 +327,7 @@ module dq_lane_acs #(
         next_budget[m] |= {11{win[e]}} & candidate_budget[list_entry(m, e)];
         next_ctx_coded[m] |= win[e] & candidate_ctx_coded[list_entry(m, e)];
         next_flag_ctx[m] |= win[e] & candidate_flag_ctx[list_entry(m, e)];
-        next_sig_index[m] |= {4{win[e]}} & candidate_sig_index[list_entry(m, e)];
-        next_level_ctx[m] |= {8{win[e]}} & candidate_level_ctx[list_entry(m, e)];
-        next_rice0[m] |= {4{win[e]}} & candidate_rice0[list_entry(m, e)];
-        pick_stored[m] |= {4{win[e]}} & candidate_stored[list_entry(m, e)];
+        next_select[m] |= {SELECT_BITS{win[e]}} & candidate_select[list_entry(m, e)];
         pick_nonzero[m] |= win[e] & candidate_nonzero[list_entry(m, e)];
         if (list_entry(m, e) >= PRED_CANDIDATES) begin
           pick[m][2] |= win[e];
@@ -299,7 +351,7 @@ module dq_lane_acs #(
   assign zero_sum = {1'b0, zero_base} + {7'd0, zero_cost};
   assign zero_over = zero_base_sat | zero_sum[24];
 
-  // the state needs no hold enable because a unit occupies consecutive cycles
+  // the clock stops in every cycle without a position, so the state needs no hold enable
   always_ff @(posedge clk) begin
     valid_q <= next_valid;
     cost_q <= next_cost;
@@ -310,9 +362,7 @@ module dq_lane_acs #(
     ctx_coded_q <= next_ctx_coded;
     nonzero_q <= pick_nonzero;
     flag_ctx_q <= next_flag_ctx;
-    sig_index_q <= next_sig_index;
-    level_ctx_q <= next_level_ctx;
-    rice0_q <= next_rice0;
+    select_q <= next_select;
     zero_q <= zero_sum[23:0] | {24{zero_over}};
     zero_sat_q <= zero_over | (&zero_sum[23:0]);
     decision <= next_decision;

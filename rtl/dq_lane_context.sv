@@ -4,7 +4,8 @@ module dq_lane_context #(
   localparam int NONZERO = 2 * PAIRS,
   localparam int SLOTS = 1 + NONZERO,
   localparam int PRED_CANDIDATES = 4 * SLOTS,
-  localparam int CANDIDATES = PRED_CANDIDATES + NONZERO
+  localparam int CANDIDATES = PRED_CANDIDATES + NONZERO,
+  localparam int CHOICES = 1 + 3 * PAIRS
 ) (
   input  logic                           clk,
 
@@ -24,9 +25,9 @@ module dq_lane_context #(
   input  logic [1:0][NONZERO-1:0][2:0]   slot_sum1,
 
   input  logic [3:0]                     state_nonzero,
-  input  logic [3:0][2:0]                pick,
-  input  logic [3:0][3:0]                pick_stored,
-  input  logic [3:0]                     pick_nonzero,
+  input  logic [3:0][CHOICES-1:0]        choice_win,
+  input  logic [3:0][CHOICES-1:0][3:0]   choice_stored,
+  input  logic [3:0][CHOICES-1:0]        choice_nonzero,
 
   output logic [CANDIDATES-1:0][3:0]     candidate_sig_index,
   output logic [CANDIDATES-1:0][7:0]     candidate_level_ctx,
@@ -190,38 +191,138 @@ module dq_lane_context #(
   logic [3:0][7:0]                coded_column_next;
   logic [3:0][7:0]                coded_row_next;
 
-  logic [3:0] corner_index;
+  logic [3:0]       corner_index;
+  logic [15:0]      current_write;
+  logic [7:0][7:0]  row_border_write;
+  logic [7:0][7:0]  column_border_write;
+  logic [14:0]      corner_write;
+  logic [7:0]       coded_column_write;
+  logic [7:0]       coded_row_write;
 
   assign corner_index = 4'd7 + {1'b0, pos_sx} - {1'b0, pos_sy};
 
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      current_next[m] = ({64{pick[m][0]}} & current_q[2 * (m % 2)])
-                      | ({64{pick[m][1]}} & current_q[2 * (m % 2) + 1]);
-      row_border_next[m] = ({256{pick[m][0]}} & row_border_q[2 * (m % 2)])
-                         | ({256{pick[m][1]}} & row_border_q[2 * (m % 2) + 1]);
-      column_border_next[m] = ({256{pick[m][0]}} & column_border_q[2 * (m % 2)])
-                            | ({256{pick[m][1]}} & column_border_q[2 * (m % 2) + 1]);
-      corner_next[m] = ({60{pick[m][0]}} & corner_q[2 * (m % 2)])
-                     | ({60{pick[m][1]}} & corner_q[2 * (m % 2) + 1]);
-      coded_column_next[m] = ({8{pick[m][0]}} & coded_column_q[2 * (m % 2)])
-                           | ({8{pick[m][1]}} & coded_column_q[2 * (m % 2) + 1]);
-      coded_row_next[m] = ({8{pick[m][0]}} & coded_row_q[2 * (m % 2)])
-                        | ({8{pick[m][1]}} & coded_row_q[2 * (m % 2) + 1]);
-
-      current_next[m][{pos_ly, pos_lx}] = pick_stored[m];
-      if (pos_ly < 2'd2) begin
-        row_border_next[m][pos_sx][pos_ly[0]][pos_lx] = pick_stored[m];
-      end
-      if (pos_lx < 2'd2) begin
-        column_border_next[m][pos_sy][pos_lx[0]][pos_ly] = pick_stored[m];
-      end
-      if (pos_local0) begin
-        corner_next[m][corner_index] = pick_stored[m];
-        coded_column_next[m][pos_sx] = pick_nonzero[m];
-        coded_row_next[m][pos_sy] = pick_nonzero[m];
-      end
+    current_write = '0;
+    row_border_write = '0;
+    column_border_write = '0;
+    corner_write = '0;
+    coded_column_write = '0;
+    coded_row_write = '0;
+    current_write[{pos_ly, pos_lx}] = 1'b1;
+    if (pos_ly < 2'd2) begin
+      row_border_write[pos_sx][{pos_ly[0], pos_lx}] = 1'b1;
     end
+    if (pos_lx < 2'd2) begin
+      column_border_write[pos_sy][{pos_lx[0], pos_ly}] = 1'b1;
+    end
+    if (pos_local0) begin
+      corner_write[corner_index] = 1'b1;
+      coded_column_write[pos_sx] = 1'b1;
+      coded_row_write[pos_sy] = 1'b1;
+    end
+  end
+
+  // The survivor select is formed again in every group of store bits from the compare result, so
+  // that no select drives the whole store. Separate instances keep synthesis from merging the copies.
+  // Entries follow the candidate order of the add-compare-select: predecessor A, predecessor B, starts.
+  for (genvar m = 0; m < 4; m++) begin : g_copy
+    localparam int PRED_A = 2 * (m % 2);
+    localparam int LENGTH = 1 + 2 * PAIRS + ((m % 2 == 0) ? PAIRS : 0);
+    localparam int A_ENTRIES = (m < 2) ? 1 + PAIRS : PAIRS;
+    localparam int FROM_A = (1 << A_ENTRIES) - 1;
+    localparam int FROM_B = ((1 << (1 + 2 * PAIRS)) - 1) & ~FROM_A;
+
+    dq_lane_store_copy #(
+      .LENGTH(LENGTH),
+      .FROM_A(FROM_A),
+      .FROM_B(FROM_B),
+      .VALUES(16),
+      .BITS(4)
+    ) u_current (
+      .win        (choice_win[m][LENGTH-1:0]),
+      .entry_value(choice_stored[m][LENGTH-1:0]),
+      .write      (current_write),
+      .from_a     (current_q[PRED_A]),
+      .from_b     (current_q[PRED_A + 1]),
+      .copy       (current_next[m])
+    );
+
+    for (genvar g = 0; g < 8; g++) begin : g_border
+      dq_lane_store_copy #(
+        .LENGTH(LENGTH),
+        .FROM_A(FROM_A),
+        .FROM_B(FROM_B),
+        .VALUES(8),
+        .BITS(4)
+      ) u_row (
+        .win        (choice_win[m][LENGTH-1:0]),
+        .entry_value(choice_stored[m][LENGTH-1:0]),
+        .write      (row_border_write[g]),
+        .from_a     (row_border_q[PRED_A][g]),
+        .from_b     (row_border_q[PRED_A + 1][g]),
+        .copy       (row_border_next[m][g])
+      );
+
+      dq_lane_store_copy #(
+        .LENGTH(LENGTH),
+        .FROM_A(FROM_A),
+        .FROM_B(FROM_B),
+        .VALUES(8),
+        .BITS(4)
+      ) u_column (
+        .win        (choice_win[m][LENGTH-1:0]),
+        .entry_value(choice_stored[m][LENGTH-1:0]),
+        .write      (column_border_write[g]),
+        .from_a     (column_border_q[PRED_A][g]),
+        .from_b     (column_border_q[PRED_A + 1][g]),
+        .copy       (column_border_next[m][g])
+      );
+    end
+
+    dq_lane_store_copy #(
+      .LENGTH(LENGTH),
+      .FROM_A(FROM_A),
+      .FROM_B(FROM_B),
+      .VALUES(15),
+      .BITS(4)
+    ) u_corner (
+      .win        (choice_win[m][LENGTH-1:0]),
+      .entry_value(choice_stored[m][LENGTH-1:0]),
+      .write      (corner_write),
+      .from_a     (corner_q[PRED_A]),
+      .from_b     (corner_q[PRED_A + 1]),
+      .copy       (corner_next[m])
+    );
+
+    dq_lane_store_copy #(
+      .LENGTH(LENGTH),
+      .FROM_A(FROM_A),
+      .FROM_B(FROM_B),
+      .VALUES(8),
+      .BITS(1)
+    ) u_coded_column (
+      .win        (choice_win[m][LENGTH-1:0]),
+      .entry_value(choice_nonzero[m][LENGTH-1:0]),
+      .write      (coded_column_write),
+      .from_a     (coded_column_q[PRED_A]),
+      .from_b     (coded_column_q[PRED_A + 1]),
+      .copy       (coded_column_next[m])
+    );
+
+    dq_lane_store_copy #(
+      .LENGTH(LENGTH),
+      .FROM_A(FROM_A),
+      .FROM_B(FROM_B),
+      .VALUES(8),
+      .BITS(1)
+    ) u_coded_row (
+      .win        (choice_win[m][LENGTH-1:0]),
+      .entry_value(choice_nonzero[m][LENGTH-1:0]),
+      .write      (coded_row_write),
+      .from_a     (coded_row_q[PRED_A]),
+      .from_b     (coded_row_q[PRED_A + 1]),
+      .copy       (coded_row_next[m])
+    );
   end
 
   always_ff @(posedge clk) begin

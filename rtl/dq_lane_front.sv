@@ -4,6 +4,7 @@ module dq_lane_front #(
   localparam int NONZERO = 2 * PAIRS
 ) (
   input  logic                          clk,
+  input  logic                          stage5_clk,
 
   input  logic [15:0]                   coef,
   input  logic [15:0]                   cfg_scale,
@@ -139,7 +140,7 @@ module dq_lane_front #(
 
   assign zero_scaled = 34'(({8'd0, zero_low4} + {zero_high4, 8'd0}) >> 16);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage5_clk) begin
     zero_cost5 <= (zero_large4 || zero_scaled[33:18] != 16'd0) ? 18'h3ffff : zero_scaled[17:0];
     slot_valid5 <= slot_valid4;
     slot_index5 <= slot_index4;

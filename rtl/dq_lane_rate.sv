@@ -4,6 +4,7 @@ module dq_lane_rate #(
   localparam int NONZERO = 2 * PAIRS
 ) (
   input  logic                                clk,
+  input  logic                                stage5_clk,
   input  logic                                core_clk,
   input  logic                                scan_en,
 
@@ -284,7 +285,7 @@ module dq_lane_rate #(
   end
 
   // stage 5: sums that the add-compare-select reads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage5_clk) begin
     for (int q = 0; q < 2; q++) begin
       for (int z = 0; z < NONZERO; z++) begin
         for (int k = 0; k < 8; k++) begin

@@ -1,5 +1,6 @@
 module dq_lane_scan (
   input  logic       clk,
+  input  logic       stage5_clk,
   input  logic       rst,
 
   input  logic       coef_valid,
@@ -15,6 +16,7 @@ module dq_lane_scan (
   input  logic [8:0] cfg_base,
 
   output logic [5:1] stage_valid,
+  output logic       consume,
   output logic       unit_start1,
   output logic       unit_start2,
   output logic       unit_start3,
@@ -28,6 +30,9 @@ module dq_lane_scan (
   output logic [4:0] diagonal3,
 
   output logic       flag_entry4,
+  output logic       coded4,
+  output logic       flag_subblock4,
+  output logic       local0_4,
   output logic [1:0] lx4,
   output logic [1:0] ly4,
   output logic [2:0] sx4,
@@ -36,7 +41,6 @@ module dq_lane_scan (
   output logic       last5,
   output logic       coded5,
   output logic       start_ok5,
-  output logic       flag_subblock5,
   output logic       local15_5,
   output logic       local0_5,
   output logic       tap_next5,
@@ -146,7 +150,7 @@ module dq_lane_scan (
   end
 
   // stage 1
-  logic [5:1] stage_first;
+  logic [4:1] stage_first;
   logic [2:0] sx1;
   logic [2:0] sy1;
   logic [3:0] local1;
@@ -172,19 +176,23 @@ module dq_lane_scan (
     end
   end
 
+  // Stage 5 waits for the next position of its unit, and stages 1 to 4 move every cycle. A wait
+  // always leaves stage 4 empty, so no earlier stage is held and the rate reads and the last
+  // position keep their fixed distance from the port.
+  assign consume = stage_valid[5] & (last5 | stage_valid[4]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:1], coef_valid};
+      stage_valid <= {stage_valid[4] | (stage_valid[5] & ~consume), stage_valid[3:1], coef_valid};
     end
-    stage_first <= {stage_first[4:1], coef_first};
+    stage_first <= {stage_first[3:1], coef_first};
   end
 
   assign unit_start1 = stage_valid[1] & stage_first[1];
   assign unit_start2 = stage_valid[2] & stage_first[2];
   assign unit_start3 = stage_valid[3] & stage_first[3];
-  assign first5 = stage_first[5];
 
   // stage 2
   logic [1:0] lx1;
@@ -280,11 +288,8 @@ module dq_lane_scan (
 
   // stage 4
   logic       last4;
-  logic       coded4;
   logic       start_ok4;
-  logic       flag_subblock4;
   logic       local15_4;
-  logic       local0_4;
   logic       tap_next4;
   logic       word_end4;
   logic [7:0] word4;
@@ -310,11 +315,11 @@ module dq_lane_scan (
   end
 
   // stage 5
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage5_clk) begin
+    first5 <= stage_first[4];
     last5 <= last4;
     coded5 <= coded4;
     start_ok5 <= start_ok4;
-    flag_subblock5 <= flag_subblock4;
     local15_5 <= local15_4;
     local0_5 <= local0_4;
     tap_next5 <= tap_next4;

@@ -62,6 +62,7 @@ module dq_lane_tb;
   int tracing = -1;
   int trace_word = 0;
   int idle_cycles = 0;
+  int stall_cycles = 0;
   int last_cost_cycle = 0;
   int last_end_cycle = 0;
   int latency_errors = 0;
@@ -120,8 +121,8 @@ module dq_lane_tb;
     coef_valid = 1'b0;
     cfg_valid = 1'b0;
     rate_valid = 1'b0;
-    while (idle_cycles < 400) @(negedge core_clk);
-    $fwrite(output_file, "DONE %0d %0d\n", units_started, latency_errors);
+    while (idle_cycles < 400 && stall_cycles < 4000) @(negedge core_clk);
+    $fwrite(output_file, "DONE %0d %0d %0d\n", units_started, latency_errors, stall_cycles >= 4000);
     $fclose(output_file);
     $finish;
   end
@@ -176,6 +177,13 @@ module dq_lane_tb;
       idle_cycles <= 0;
     end else begin
       idle_cycles <= idle_cycles + 1;
+    end
+
+    // a unit that never returns its cost or its traceback ends the run
+    if (coef_valid || cost_valid || trace_valid || idle_cycles > 0) begin
+      stall_cycles <= 0;
+    end else begin
+      stall_cycles <= stall_cycles + 1;
     end
   end
 

@@ -12,8 +12,9 @@ sys.path.insert(0, ROOT)
 import model.dq_model as dq  # noqa: E402
 
 RTL = ["rtl/dq_lane.sv", "rtl/dq_lane_scan.sv", "rtl/dq_lane_front.sv", "rtl/dq_lane_rate.sv",
-       "rtl/dq_lane_acs.sv", "rtl/dq_lane_context.sv", "rtl/dq_lane_result.sv", "rtl/dq_lane_queue.sv",
-       "rtl/dq_lane_trace.sv", "rtl/dq_sram.sv", "rtl/dq_clock_gate.sv", "tb/fakeram_256x64.sv"]
+       "rtl/dq_lane_acs.sv", "rtl/dq_lane_context.sv", "rtl/dq_lane_store_copy.sv", "rtl/dq_lane_result.sv",
+       "rtl/dq_lane_queue.sv", "rtl/dq_lane_trace.sv", "rtl/dq_sram.sv", "rtl/dq_clock_gate.sv",
+       "tb/fakeram_256x64.sv"]
 ICG_MODEL = """module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   logic enable_latch;
   always_latch if (!CLK) enable_latch = ENA | SE;
@@ -65,7 +66,19 @@ def random_unit(rng):
     }
 
 
-def build_case(rng, unit_count, candidate_levels, table_gap=2):
+def unit_beats(rng, held, coefficients, gaps):
+    """Coefficient lines of one unit in reverse scan order, with random idle cycles between them."""
+    density = rng.choice([0, 0.02, 0.1, 0.3, 0.7]) if gaps else 0
+    count = len(coefficients)
+    lines = []
+    for n in range(count - 1, -1, -1):
+        if density and n < count - 1 and rng.random() < density:
+            lines.extend([(0, 0, 0) + held + (0, 0, 0, 0)] * rng.choice([1, 1, 1, 2, 3, rng.randrange(4, 24)]))
+        lines.append((0, 0, 0) + held + (1, coefficients[n] & 0xFFFF, int(n == count - 1), int(n == 0)))
+    return lines
+
+
+def build_case(rng, unit_count, candidate_levels, table_gap=2, gaps=True):
     lines = []
     expected = []
     rates = random_snapshot(rng)
@@ -89,8 +102,7 @@ def build_case(rng, unit_count, candidate_levels, table_gap=2):
         lines.append((0, 0, 0) + cfg + (0, 0, 0, 0))
         held = (0,) + cfg[1:]
         lines.extend([(0, 0, 0) + held + (0, 0, 0, 0)] * rng.choice([0, 0, 1, 3]))
-        for n in range(count - 1, -1, -1):
-            lines.append((0, 0, 0) + held + (1, unit["coefficients"][n] & 0xFFFF, int(n == count - 1), int(n == 0)))
+        lines.extend(unit_beats(rng, held, unit["coefficients"], gaps))
         if unit["enable"]:
             config = dq.LaneConfig(unit["log2w"] + 2, unit["log2h"] + 2, unit["chroma"], unit["scale"],
                                    unit["shift"], unit["dscale"], unit["cw"] + 2, unit["ch"] + 2, unit["rule"])
@@ -108,7 +120,7 @@ class RecordingEngine(dq.Engine):
         self.units[-1].table = table
 
 
-def case_units(name, candidate_levels, table_gap=2):
+def case_units(name, candidate_levels, table_gap=2, rng=None):
     with open(os.path.join(ROOT, "tests", "cases", f"{name}.in.hex")) as handle:
         beats = [int(line, 16) for line in handle if line.strip()]
     engine = RecordingEngine(candidate_levels)
@@ -131,8 +143,7 @@ def case_units(name, candidate_levels, table_gap=2):
                    1, config.log2cw - 2, config.log2ch - 2, config.rule, base, 0)
             lines.append((0, 0, 0) + cfg + (0, 0, 0, 0))
             held = (0,) + cfg[1:]
-            for n in range(count - 1, -1, -1):
-                lines.append((0, 0, 0) + held + (1, coefficients[n] & 0xFFFF, int(n == count - 1), int(n == 0)))
+            lines.extend(unit_beats(rng, held, coefficients, rng is not None))
             expected.append((result, None))
             base = (base + count // 4) % 512
     return lines, expected
@@ -172,14 +183,17 @@ def compare(results_path, expected, inject):
                 unit, word = int(fields[1]), int(fields[2])
                 traces.setdefault(unit, []).append((word, int(fields[3], 16), int(fields[4]), int(fields[5])))
             elif fields[0] == "DONE":
-                done = (int(fields[1]), int(fields[2]))
+                done = tuple(int(value) for value in fields[1:4])
             else:
                 raise SystemExit(f"LANE FAIL: unparsed result line {line.strip()}")
     errors = []
     if done is None:
         errors.append("the bench did not finish")
-    elif done[1]:
-        errors.append(f"{done[1]} results without the 10-cycle latency")
+    else:
+        if done[1]:
+            errors.append(f"{done[1]} results without the 10-cycle latency")
+        if done[2]:
+            errors.append("the lane stopped with units in flight")
     if len(costs) != len(expected):
         errors.append(f"{len(costs)} costs for {len(expected)} enabled units")
     for index, (result, unit) in enumerate(expected):
@@ -215,15 +229,18 @@ def main():
     parser.add_argument("--case", help="replay the lane units of tests/cases/CASE.in.hex instead")
     parser.add_argument("--table-gap", type=int, default=2,
                         help="idle cycles between a unit's last coefficient and a rate-table write")
+    parser.add_argument("--no-gaps", action="store_true", help="send every unit on consecutive cycles")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "rtl-lane", "lane"))
     args = parser.parse_args()
 
     os.makedirs(args.build, exist_ok=True)
     if args.case:
-        lines, expected = case_units(args.case, args.candidate_levels, args.table_gap)
+        gap_rng = None if args.no_gaps else random.Random(args.seed)
+        lines, expected = case_units(args.case, args.candidate_levels, args.table_gap, gap_rng)
         label = args.case
     else:
-        lines, expected = build_case(random.Random(args.seed), args.units, args.candidate_levels, args.table_gap)
+        lines, expected = build_case(random.Random(args.seed), args.units, args.candidate_levels, args.table_gap,
+                                     not args.no_gaps)
         label = f"s{args.seed}"
     stimulus = os.path.join(args.build, f"stimulus_c{args.candidate_levels}_{label}.txt")
     results = os.path.join(args.build, f"results_c{args.candidate_levels}_{label}.txt")
