@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import math
 import os
 import random
 import sys
@@ -133,6 +134,36 @@ class Stream:
             discard.append(dropped if mask >> lane & 1 else 0)
         self.unit(config, lanes, discard, tree)
 
+    def lane_unit(self, width, height, chroma, slot, lane, values, quantizer, region=0, rule=0):
+        scale, shift, dscale = quantizer
+        config = dq.UnitConfig(self.next_tag(), slot, chroma, LOG2[width], LOG2[height], scale, shift, dscale,
+                               1 << lane, (region,) * 4, (rule,) * 4)
+        self.unit(config, [values if i == lane else [0] * len(values) for i in range(4)])
+
+    def spread(self, count, low, high, zeros):
+        # magnitudes spread evenly in log scale, so that every remainder length turns up
+        rng = self.rng
+        values = []
+        for _ in range(count):
+            if rng.random() < zeros:
+                values.append(0)
+            else:
+                magnitude = int(math.exp(rng.uniform(math.log(low), math.log(high))))
+                values.append(-magnitude if rng.random() < 0.5 else magnitude)
+        return values
+
+    def patchy(self, log2w, log2h, energy, empty):
+        # whole subblocks left empty between coded ones
+        values = self.natural(log2w, log2h, energy, 0.92, 0.1)
+        subblocks = {}
+        for n, (x, y) in enumerate(dq.scan_positions(log2w, log2h)):
+            key = (x >> 2, y >> 2)
+            if key not in subblocks:
+                subblocks[key] = self.rng.random() < empty
+            if subblocks[key]:
+                values[n] = 0
+        return values
+
     def random_unit(self, slot):
         rng = self.rng
         sizes, weights = zip(*MIXED_SIZES)
@@ -219,7 +250,48 @@ def shapes():
             lanes.append(values)
             discard.append(dropped)
         stream.unit(config, lanes, discard)
+
+    last_position_sweep(stream, 2)
+    for lane in range(4):
+        for width, height, chroma in ((16, 16, 0), (16, 16, 1), (32, 32, 0), (8, 32, 0), (8, 32, 1), (16, 32, 0),
+                                      (8, 32, 0), (16, 32, 1)):
+            values = stream.patchy(LOG2[width] + 2, LOG2[height] + 2, rng.choice((300, 600, 900)), 0.5)
+            stream.lane_unit(width, height, chroma, 2, lane, values, stream.quantizer())
     return [stream]
+
+
+def last_position_sweep(stream, slot):
+    rng = stream.rng
+    strong = (16384, 16, 20000)
+
+    # one coefficient per unit, so that the path starts there, for every group of every coded size
+    index = 0
+    for chroma in (0, 1):
+        for size in (4, 8, 16, 32):
+            for axis in ((0,) if size == 4 else (0, 1)):
+                for group in sorted(set(dq.GROUP[:size])):
+                    coordinate = rng.choice([c for c in range(size) if dq.GROUP[c] == group])
+                    if size == 4:
+                        width, height, x, y = 4, 4, coordinate, coordinate
+                    elif axis == 0:
+                        width, height, x, y = size, 4, coordinate, rng.randrange(4)
+                    else:
+                        width, height, x, y = 4, size, rng.randrange(4), coordinate
+                    log2w, log2h = LOG2[width] + 2, LOG2[height] + 2
+                    values = [0] * (width * height)
+                    n = dq.scan_positions(log2w, log2h).index((x, y))
+                    values[n] = rng.choice((-1, 1)) * rng.randint(3000, 12000)
+                    for lane in (0, 1 + index % 3):
+                        stream.lane_unit(width, height, chroma, slot, lane, values, strong)
+                    index += 1
+
+    # DC alone, then at once a unit of another coded height, whose configuration reaches the lane while the
+    # DC position is still in the rate stage
+    for lane in range(4):
+        for height in (4, 16, 8, 32, 4):
+            values = [0] * (4 * height)
+            values[0] = rng.randint(3000, 12000)
+            stream.lane_unit(4, height, 0, slot, lane, values, strong)
 
 
 def masks():
@@ -342,7 +414,61 @@ def extremes():
     add(4, 32, [stream.natural(2, 5, 32767, 0.97, 0) for _ in range(4)], 65535, 5, 65535, chroma=1)
     add(32, 4, [[rng.choice(top) for _ in range(128)] for _ in range(4)], 65535, 0, 1, regions=(0, 1, 3, 2),
         rules=(0, 1, 0, 2))
+
+    table = dq.build_rate_table(limit_snapshot(stream, 6))
+    unity = 16384, 14
+    for lane in range(4):
+        for width, height, chroma in ((16, 16, 0), (32, 32, 0), (32, 16, 1), (8, 32, 0)):
+            values = stream.spread(width * height, 8, 32767, 0.15)
+            stream.lane_unit(width, height, chroma, 6, lane, values, unity + (rng.choice((2000, 8000, 30000)),))
+        for width, height, chroma in ((4, 4, 0), (4, 4, 1), (4, 4, 0), (8, 8, 1), (8, 8, 0)):
+            values = stream.spread(width * height, 20, 110, 0.1)
+            stream.lane_unit(width, height, chroma, 6, lane, values, unity + (20000,))
+        for width in (8, 32) if lane == 0 else (8,):
+            values = stream.spread(width * 32, 64, 480, 0.1)
+            stream.lane_unit(width, 32, 0, 6, lane, values, unity + (rng.choice((4000, 20000)),))
+
+    # lane i gets a 32x32 unit whose winning path holds 1024 to 1027 bins right after an even level taken from
+    # state i, where bit 10 of the budget alone keeps the context coding on
+    config = dq.LaneConfig(5, 5, 0, *unity, 8000, 5, 5, 0)
+    for lane in range(4):
+        while True:
+            values = stream.spread(1024, 8, 4000, 0.3)
+            result = dq.run_lane(values, config, table, CANDIDATE_LEVELS, trace=True)
+            if lane in budget_window_states(result):
+                break
+        stream.lane_unit(32, 32, 0, 6, lane, values, unity + (8000,))
     return [stream]
+
+
+def budget_window_states(result):
+    # predecessor states of the even levels after which the winning path holds 1024 to 1027 bins
+    if result.end_state == dq.END_ALL_ZERO:
+        return set()
+    budgets = {row.n: row.budgets for row in result.trace}
+    states = set()
+    state = None
+    for n in range(result.last, -1, -1):
+        level = abs(result.levels[n])
+        before = state
+        state = (0 if level % 2 == 0 else 2) if before is None else dq.NEXT_STATE[before][level & 1]
+        if before is not None and level and level % 2 == 0 and 1024 <= budgets[n][state] <= 1027:
+            states.add(before)
+    return states
+
+
+def limit_snapshot(stream, slot):
+    rng = stream.rng
+    words = [stream.contexts() for _ in range(dq.RATE_WORDS)]
+
+    # p = 32767 gives the smallest nonzero argument of the bin-0 cost
+    for contexts in words:
+        if rng.random() < 0.5:
+            contexts[3] = 32767
+
+    beats = [dq.encode_snapshot(slot, word, contexts) for word, contexts in enumerate(words)]
+    stream.beats.extend(beats)
+    return [dq.field_of(beat, 0, 64) for beat in beats]
 
 
 def resets(name, seed):
