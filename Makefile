@@ -34,7 +34,7 @@ LANE_FLOORPLAN := LANE_UTILIZATION=$(LANE_UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(
   SURVIVOR_EAST_GAP=$(SURVIVOR_EAST_GAP) SURVIVOR_SRAMS='$(SURVIVOR_SRAMS)' COEFFICIENT_SRAMS='$(COEFFICIENT_SRAMS)'
 
 # placement
-LANE_DENSITY := 0.62
+LANE_DENSITY := 0.68
 ENGINE_DENSITY := 0.60
 PLACE := flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl
 
@@ -48,7 +48,7 @@ lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
-lane-abstract: $(LANE)/dq_lane.lef $(LANE)/dq_lane_SS.lib $(LANE)/dq_lane_FF.lib
+lane-abstract: $(LANE)/dq_lane.lef $(LANE)/dq_lane_SS.lib $(LANE)/dq_lane_TT.lib $(LANE)/dq_lane_FF.lib
 
 # lane synthesis
 $(LANE)/1_synth.hash: FORCE
@@ -84,11 +84,22 @@ $(LANE)/3_pdn.odb: $(LANE)/3_pdn.hash
 
 LANE_PLACE := SDC=constraints/dq_lane.sdc TOP_SIGNAL_LAYER=M6 PLACE_DENSITY=$(LANE_DENSITY) SCAN_STITCH=1
 
-$(LANE)/4_place.hash: $(LANE)/3_pdn.odb FORCE
+$(LANE)/4_2_legal.hash: $(LANE)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
 
+$(LANE)/4_2_legal.odb: $(LANE)/4_2_legal.hash
+	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_2_legal.log
+
+# setup repair runs on more threads where the machine has them
+REPAIR_THREADS ?= $(THREADS)
+REPAIR_TNS ?= 100
+LANE_REPAIR := SDC=constraints/dq_lane.sdc TOP_SIGNAL_LAYER=M6 REPAIR_TNS=$(REPAIR_TNS)
+
+$(LANE)/4_place.hash: $(LANE)/4_2_legal.odb FORCE
+	@$(STAMP) $@ $(LANE)/4_2_legal.odb flow/repair.tcl flow/checks.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_REPAIR)
+
 $(LANE)/4_place.odb: $(LANE)/4_place.hash
-	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_place.log
+	BUILD=$(LANE) $(LANE_REPAIR) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LANE)/4_place.log
 
 $(LANE)/4_1_global.hash: $(LANE)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
@@ -96,7 +107,7 @@ $(LANE)/4_1_global.hash: $(LANE)/3_pdn.odb FORCE
 $(LANE)/4_1_global.odb: $(LANE)/4_1_global.hash
 	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_1_global.log
 
-# lane abstract, one corner a session
+# lane abstract, one corner a session; sign-off reads the typical view too
 $(LANE)/abstract.hash: $(LANE)/4_place.odb FORCE
 	@$(STAMP) $@ $(LANE)/4_place.odb flow/abstract.tcl $(LOAD) constraints/dq_lane.sdc
 
@@ -140,17 +151,26 @@ $(ENGINE)/3_pdn.odb: $(ENGINE)/3_pdn.hash
 
 ENGINE_PLACE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 PLACE_DENSITY=$(ENGINE_DENSITY) SCAN_STITCH=0
 
-$(ENGINE)/4_place.hash: $(ENGINE)/3_pdn.odb FORCE
+$(ENGINE)/4_2_legal.hash: $(ENGINE)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_PLACE)
 
+$(ENGINE)/4_2_legal.odb: $(ENGINE)/4_2_legal.hash
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(ENGINE)/4_2_legal.log
+
+ENGINE_REPAIR := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 REPAIR_TNS=$(REPAIR_TNS)
+
+$(ENGINE)/4_place.hash: $(ENGINE)/4_2_legal.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/4_2_legal.odb flow/repair.tcl flow/checks.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_REPAIR)
+
 $(ENGINE)/4_place.odb: $(ENGINE)/4_place.hash
-	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(ENGINE)/4_place.log
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_REPAIR) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(ENGINE)/4_place.log
 
 # global-route trial, read at the channel cut 10 um east of the inner corner
-$(ENGINE)/cut_congestion.txt: $(ENGINE)/4_place.odb flow/global_route.tcl
+$(ENGINE)/cut_congestion.txt: $(ENGINE)/4_place.odb flow/global_route.tcl scripts/cut_congestion.py
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 \
 	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(ENGINE)/5_global_route.log
-	$(PYTHON) scripts/cut_congestion.py $(ENGINE)/route.guide $(ENGINE)/floorplan.rpt 10 | tee $@
+	openroad -python -exit scripts/cut_congestion.py $(ENGINE)/5_global_route.odb $(ENGINE)/route.guide \
+	  $(ENGINE)/floorplan.rpt 10 2>&1 | tee $@
 
 # small pictures of the placed levels
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
@@ -161,12 +181,14 @@ build/%/placed.png: build/%/4_place.odb
 # ci: the lane through global placement, with the design checks
 ci-flow:
 	$(MAKE) $(LANE)/4_1_global.odb
-	$(MAKE) floorplan-check LEVEL=lane ODB=$(LANE)/4_1_global.odb
+	$(MAKE) floorplan-check LEVEL=lane ODB=$(LANE)/4_1_global.odb GROWTH=$(PLACE_GROWTH)
 
+# GROWTH marks a database before repair, whose utilization is grown by it
 LEVEL ?= lane
 ODB ?= build/$(LEVEL)/4_place.odb
+GROWTH ?=
 floorplan-check:
-	openroad -python -exit scripts/check_floorplan.py $(LEVEL) $(ODB) 2>&1 | tee build/$(LEVEL)/floorplan_check.txt
+	openroad -python -exit scripts/check_floorplan.py $(LEVEL) $(ODB) $(GROWTH) 2>&1 | tee build/$(LEVEL)/floorplan_check.txt
 
 clean-flow:
 	rm -rf $(LANE) $(ENGINE)

@@ -1,10 +1,13 @@
-# the mode files set sdc_mode to func or shift; the flow reads this file alone
-# and times both modes together with scan_en free, so that shift paths get
-# hold repair
-if {![info exists ::sdc_mode]} {
-  set ::sdc_mode flow
+# sign-off names the mode, and so do the mode files; the flow reads this file
+# alone and times both modes together with scan_en free, so that shift paths
+# get hold repair
+if {[info exists ::sdc_mode]} {
+  set mode $::sdc_mode
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode flow
 }
-set mode $::sdc_mode
 
 # core clock
 set core_period [expr {$mode eq "shift" ? 10000 : 1250}]
@@ -25,10 +28,13 @@ if {$mode eq "func"} {
   # shift mode holds the scan enable high
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # scan_en changes only with the tester's 10 ns shift clock, eight core
-  # periods, so the flow times its fanout to the scan flops over eight cycles
-  set_multicycle_path 8 -setup -from [get_ports scan_en]
-  set_multicycle_path 7 -hold -from [get_ports scan_en]
+  # the scan ports change only with the tester's 10 ns shift clock, eight
+  # core periods, so the flow times them over eight cycles; scan_in runs
+  # unregistered from the west edge to the lanes, lane 3 among them
+  set_multicycle_path 8 -setup -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path 7 -hold -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path 8 -setup -to [get_ports {scan_out[*]}]
+  set_multicycle_path 7 -hold -to [get_ports {scan_out[*]}]
 }
 
 # derates

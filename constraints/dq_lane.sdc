@@ -1,10 +1,13 @@
-# the mode files set sdc_mode to func or shift; the flow reads this file alone
-# and times both modes together with scan_en free, so that shift paths get
-# hold repair
-if {![info exists ::sdc_mode]} {
-  set ::sdc_mode flow
+# sign-off names the mode, and so do the mode files; the flow reads this file
+# alone and times both modes together with scan_en free, so that shift paths
+# get hold repair
+if {[info exists ::sdc_mode]} {
+  set mode $::sdc_mode
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode flow
 }
-set mode $::sdc_mode
 
 # core clock
 set core_period [expr {$mode eq "shift" ? 10000 : 1250}]

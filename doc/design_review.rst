@@ -30,7 +30,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 4
      - A 96 by 90 um lane less four SRAMs holds 3,207 um2 of cells at 55 %, while double rate tables and 128-position stores alone take 2,869 um2 as scan flip-flops.
      - serious
-     - One table bank per lane, the subblock store of row 2, and a lane of about 104 by 92 um, set from the scan-inserted synthesis.
+     - One table bank per lane, the subblock store of row 2, and a lane outline set from the scan-inserted synthesis. That synthesis gave 2.7 times the planned cells, so the lane is 161.1 by 149.0 um and the box 668.6 by 334.3 um (specification, section Floorplan).
      - first synthesis of ``dq_lane`` with flip-flop count and cell area for each ``CANDIDATE_LEVELS`` value, and the floorplan check in CI
    * - 5
      - A 32x32 candidate with a DST-7/DCT-8 pair codes only its top-left 16x16, but the lane is told only the unit size. Chroma units need their own context sets and no field selects them.

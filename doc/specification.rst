@@ -36,11 +36,11 @@ With a lane of w by h, plain channels of c between lanes and the top channel s:
 - W = 4w + 3c;
 - h = W/4 - s.
 
-The channel height s is set from the wires that cross the cut east of the inner corner. To lanes 2 and 3 these are the shared buses once (the shared ``cfg_`` fields and ``cfg_base``, 52 wires, ``rate_``, 71, and the shared ``trace_`` fields, 20) and for each lane its own 63 wires (``coef_`` 19, its own ``cfg_`` fields 7, ``cost_`` 28, ``trace_start`` 1 and scan 8), plus the merged traceback return of 76 wires. That is 347 wires, and about 20 level pins on the notch's south edge east of the cut add to them. At s = 18 um the cut offers 375 M4 and 281 M6 tracks. After the power straps and the router's layer adjustment about 460 remain, against about 370 wires. The global-route trial of the top reads this cut.
+The channel height s is set from the wires that cross the cut east of the inner corner. To lanes 2 and 3 these are the shared buses once (the shared ``cfg_`` fields and ``cfg_base``, 52 wires, ``rate_``, 71, and the shared ``trace_`` fields, 20) and for each lane its own 63 wires (``coef_`` 19, its own ``cfg_`` fields 7, ``cost_`` 28, ``trace_start`` 1 and scan 8), plus the merged traceback return of 76 wires. That is 347 wires, and about 20 level pins on the notch's south edge east of the cut add to them. At s = 18 um the cut offers 375 M4 and 281 M6 tracks, and M2 adds about 460 more where the channel's cells leave it free. After the power straps and the router's layer adjustment about 460 M4 and M6 tracks remain, against about 370 wires. The global-route trial of the top reads this cut: 378 nets cross it, using 82 % of M2, 62 % of M4 and 54 % of M6, with no overflow.
 
 A lane stores the rate table (208 slots of 16 bits, 3,328 bits), the level stores of the four states (159 values of 4 bits each, 2,544 bits), the per-state cost, budget, subblock map and zero-subblock terms, and the pipelines, about 9,150 flip-flops in all. The plan's first estimate counted the stored bits alone, about 4,000 um2 of cells, and gave w = 104 um, h = 92 um, c = 8 um and s = 18 um in a box of 440 by 220 um. The first synthesis gives about 9,100 um2 of cells a lane, because the selection logic around the stored bits is as large as the bits themselves, so the lane is sized from that netlist.
 
-The lane is sized at 55 % by the utilization measure below, from the scan-inserted netlist with an allowance of 5 hold buffers for each SRAM input and 13 % growth from the netlist to the placed lane, which the first placement measured. With the four SRAMs (16.72 by 42.0 um each, 2,809 um2 together) that gives w = 159.0 um and h = 146.9 um. With c = 8.016 um (so that the lanes' M5 pins stay on the top's tracks) and s = 18 um, W = 4w + 3c = 660.0 um and h = W/4 - s holds, so the bounding box is 660 by 330 um and the notch 330 by 165 um. The figures of each placement stand in the runs records.
+The lane is sized at 55 % by the utilization measure below, from the scan-inserted netlist with an allowance of 5 hold buffers for each SRAM input and 13 % growth from the netlist to the placed lane, which the first placement measured. With the four SRAMs (16.72 by 42.0 um each, 2,752 um2 of cells together) and the lane netlist of 73,643 cells, that gives w = 161.1 um and h = 149.0 um. With c = 8.016 um (so that the lanes' M5 pins stay on the top's tracks), W = 4w + 3c = 668.6 um, and h = W/4 - s gives s = 18.1 um. The bounding box is 668.6 by 334.3 um and the notch 334.3 by 167.1 um. The figures of each placement stand in the runs records.
 
 Utilization in a lane is measured as standard-cell area (taps included, fill excluded) over the core area less the SRAM footprints, on the placed lane before the clock tree. Sign-off's own figure, which counts the SRAMs, is reported beside it.
 

@@ -8,6 +8,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# the top's chains are not stitched yet, so each scan flop takes its own D on
+# SI in place of the loop from its QN; shift mode then times only the
+# functional paths again, and no flop feeds itself
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$inst findITerm D] getNet]
+  }
+}
+
 # outline from the lane abstract
 # W = 4w + 3c, and the lane row with the top channel fills the south leg
 set lane_master [$db findMaster dq_lane]

@@ -53,3 +53,7 @@ foreach corner $corners {
     }
   }
 }
+
+# the weak, scan and latch cells stay out of repair; scan flops come only from
+# the swap
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

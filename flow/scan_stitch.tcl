@@ -22,11 +22,15 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
 if {$chains == 0 || [llength $flops] < $chains} {
   utl::error FLW 30 "[llength $flops] scan flops for $chains scan inputs"
 }
-set length [expr {int(ceil(double([llength $flops]) / $chains))}]
+set length [expr {[llength $flops] / $chains}]
+set longer [expr {[llength $flops] % $chains}]
 
 set report [open $out/scan_chains.rpt w]
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set last [expr {$first + $length + ($chain < $longer) - 1}]
+  set members [lrange $flops $first $last]
+  set first [expr {$last + 1}]
   set input [$block findBTerm "scan_in\[$chain\]"]
   set net [$input getNet]
   if {$net eq "NULL"} {

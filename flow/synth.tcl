@@ -67,10 +67,20 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use
 splitnets
 opt_clean -purge
 
-# a black box keeps its parameters, which the lane abstract does not have
+# a black box keeps its parameters and the localparams that slang derives
+# from them, none of which the lane abstract has
 if {[info exists ::env(BLACKBOXES)]} {
   foreach module $::env(BLACKBOXES) {
-    setparam -unset CANDIDATE_LEVELS t:$module
+    tee -q -o $out/blackbox_$module.il dump t:$module
+    set file [open $out/blackbox_$module.il]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $file]] {
+      lappend names $name
+    }
+    close $file
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$module
+    }
   }
 }
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

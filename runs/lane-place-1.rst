@@ -13,12 +13,12 @@ The worst endpoints were the SE pins of the scan flops. The flow constraints lea
 
 Timed again with the new constraints on the same global placement (run lane-p1r), the worst slack is -336 ps, and the path is the add-compare-select loop from ``u_acs/ctx_coded_q[0]_reg`` through ``u_acs`` into ``u_context``, 37 cells deep, mostly SLVT already.
 
-======================  ============  =============
-Figure                  lane-p1       lane-p1r
-======================  ============  =============
-WNS at global placement -2.880 ns     -0.336 ns
-worst endpoint          scan flop SE  ACS loop
-======================  ============  =============
+=======================  ============  =============
+Figure                   lane-p1       lane-p1r
+=======================  ============  =============
+WNS at global placement  -2.880 ns     -0.336 ns
+worst endpoint           scan flop SE  ACS loop
+=======================  ============  =============
 
 The floorplan check (``make floorplan-check``) on this placement read 61.4 % utilization by the measure of the specification, against the 55 % the lane was sized for, because timing-driven placement adds buffers. The floorplan now sizes the lane with 13 % growth from the scan netlist to the placed lane (``PLACE_GROWTH``). Sign-off's figure, with the SRAMs, was 66.6 %.
 

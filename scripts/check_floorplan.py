@@ -1,6 +1,9 @@
 """Hold a placed level to its floorplan and scan targets.
 
-usage: openroad -python -exit scripts/check_floorplan.py lane|engine DATABASE
+usage: openroad -python -exit scripts/check_floorplan.py lane|engine DATABASE [GROWTH]
+
+GROWTH marks a global placement before repair: the lane's utilization is then
+held to the target once grown by that fraction, as the floorplan sized it.
 """
 import re
 import sys
@@ -36,9 +39,12 @@ def layer_rank(name):
     return LAYER_ORDER.index(name) if name in LAYER_ORDER else len(LAYER_ORDER)
 
 
-def utilization(block, um):
+def utilization(block, um, notch=None):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / um / um
+    if notch is not None:
+        corner_x, corner_y = notch
+        core_area -= (core.xMax() / um - corner_x) * (core.yMax() / um - corner_y)
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -115,6 +121,22 @@ def pin_centre(bterm, um):
     return (box.xMin() + box.xMax()) / 2 / um, (box.yMin() + box.yMax()) / 2 / um, box.getTechLayer().getName()
 
 
+def check_keep_outs(block, um, macros, halo_um):
+    """No standard cell inside a macro or its halo; taps keep their own halo."""
+    halo = int(halo_um * um)
+    found = {macro.getName(): [] for macro in macros}
+    boxes = [(macro.getName(), macro.getBBox()) for macro in macros]
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or inst.getMaster().getName().startswith("TAPCELL"):
+            continue
+        box = inst.getBBox()
+        for name, keep in boxes:
+            if box.xMin() < keep.xMax() + halo and keep.xMin() - halo < box.xMax() and box.yMin() < keep.yMax() + halo and keep.yMin() - halo < box.yMax():
+                found[name].append(inst.getName())
+    for name, cells in found.items():
+        check(not cells, f"no cell inside {name} or its {halo_um:.0f} um halo ({len(cells)} found{', e.g. ' + cells[0] if cells else ''})")
+
+
 def check_lane(block, um):
     die = block.getDieArea()
     width, height = die.dx() / um, die.dy() / um
@@ -143,16 +165,7 @@ def check_lane(block, um):
         check(len(survivor) == 1 and len(coefficient) == 1 and survivor[0] < coefficient[0],
               "the survivor pair stands nearer the middle than the coefficient pair")
 
-    # keep-outs: no cell inside a sram halo
-    halo = 2.0 * um
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or inst.getMaster().getName().startswith("TAPCELL"):
-            continue
-        box = inst.getBBox()
-        for sram in srams:
-            keep = sram.getBBox()
-            if box.xMin() < keep.xMax() + halo and keep.xMin() - halo < box.xMax() and box.yMin() < keep.yMax() + halo and keep.yMin() - halo < box.yMax():
-                check(False, f"cell {inst.getName()} inside the halo of {sram.getName()}")
+    check_keep_outs(block, um, srams, 2.0)
 
     check_layers(block, LANE_SIGNAL_LAYER)
     for swire_net in block.getNets():
@@ -195,36 +208,62 @@ def check_engine(block, um):
                   f"pin {name} on the south edge at the channel between lanes 1 and 2 ({x:.1f}, {y:.1f})")
         else:
             check(x < 0.5 and y >= corner_y - 0.5, f"pin {name} on the west edge of the top region ({x:.1f}, {y:.1f})")
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            continue
-        box = inst.getBBox()
-        if box.xMax() > corner_x * um and box.yMax() > corner_y * um + 1:
-            check(False, f"cell {inst.getName()} inside the notch")
+    srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
+                   key=lambda inst: (inst.getBBox().yMin(), inst.getBBox().xMin()))
+    check(len(srams) == 4, f"{len(srams)} srams at the top, 4 planned")
+    for west, east in zip(srams[0::2], srams[1::2]):
+        check(west.getOrient() == "MY" and east.getOrient() == "R0",
+              f"pair {west.getName()} {west.getOrient()}, {east.getName()} {east.getOrient()} faces its channel (MY, R0)")
+    check_keep_outs(block, um, srams, 2.0)
+    check_keep_outs(block, um, lanes, 0.0)
+
+    in_notch = [inst.getName() for inst in block.getInsts()
+                if inst.getBBox().xMax() > corner_x * um and inst.getBBox().yMax() > corner_y * um + 1]
+    check(not in_notch, f"the notch is free of cells and macros ({len(in_notch)} found)")
+    for shapes, kind in ((net.getSWires(), net.getName()) for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")):
+        inside = 0
+        for swire in shapes:
+            for box in swire.getWires():
+                if box.xMax() > corner_x * um + 1 and box.yMin() > corner_y * um + 1:
+                    inside += 1
+        check(inside == 0, f"supply {kind} has no shape inside the notch ({inside} found)")
     check_layers(block, ENGINE_SIGNAL_LAYER)
 
 
 def main():
     level, path = sys.argv[1], sys.argv[2]
+    growth = float(sys.argv[3]) if len(sys.argv) > 3 else None
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None:
         sys.exit(f"check_floorplan.py: cannot read {path}")
     block = database.getChip().getBlock()
     um = block.getDbUnitsPerMicron()
-    own, signoff_view = utilization(block, um)
+    notch = None
+    if level == "engine":
+        die = block.getDieArea()
+        notch = (die.dx() / 2 / um, die.dy() / 2 / um)
+    own, signoff_view = utilization(block, um, notch)
     if level == "lane":
-        check(abs(own - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-              f"utilization {own:.1f} % of the core less the srams, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+        if growth is None:
+            check(abs(own - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                  f"utilization {own:.1f} % of the core less the srams, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+        else:
+            grown = own * (1 + growth)
+            check(abs(grown - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                  f"utilization {own:.1f} % of the core less the srams at global placement, {grown:.1f} % with "
+                  f"{100 * growth:.0f} % growth, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
         check_lane(block, um)
     elif level == "engine":
+        lines.append(f"note: utilization {own:.1f} % of the L-shaped core less the lanes and srams")
         check_engine(block, um)
     else:
         sys.exit(f"check_floorplan.py: unknown level {level}")
     lines.append(f"note: utilization with the macros, as sign-off counts it, {signoff_view:.1f} %")
     for line in lines:
-        if not line.startswith("pass "):
+        if not line.startswith("pass ") or "utilization" in line:
             print(line)
-    print(f"{len(lines) - 1 - len(failures)} passed, {len(failures)} failed")
+    notes = sum(1 for line in lines if line.startswith("note: "))
+    print(f"{len(lines) - notes - len(failures)} passed, {len(failures)} failed")
     sys.exit(1 if failures else 0)
 
 
