@@ -120,6 +120,25 @@ Ordering rules
 - A unit is admitted (its configuration beat accepted) only when every lane's survivor and coefficient queues and the level queue have ``N/4`` free words. Snapshot beats are not held by a full queue.
 - The context store is not cleared by reset. A configuration that names a slot never written gives costs from whatever the store holds.
 
+Shared resources
+~~~~~~~~~~~~~~~~
+
+Where two requests can meet on one memory word or one resource, the outcome is fixed as follows.
+
+========================================================  ============================================================
+Requests                                                  Outcome
+========================================================  ============================================================
+snapshot beat to the slot that a rebuild reads            cannot happen: a rebuild holds ``in_ready`` low until it ends
+snapshot beat to the slot of the unit in flight           the unit keeps the table it started with, because the beat waits until the unit has passed the rate stage
+configuration or rate-table write during a unit           cannot happen: both wait for the unit, as above
+write and traceback read on one SRAM of a lane queue       the write goes first, and the read follows in the next free cycle
+read and write of one SRAM word in one cycle               cannot happen: each SRAM takes one access per cycle, and a unit's words are all written before its traceback starts
+write and readout on one SRAM of the level queue           the write goes first, and the readout waits a cycle
+level FIFO full                                           the level queue's readout waits; decisions and traceback go on until the level queue itself is full, and then new units wait at ``in_ready``
+level FIFO empty                                          ``lvl_valid`` is low
+two lanes returning traceback words                       cannot happen: tracebacks run one at a time, in unit order
+========================================================  ============================================================
+
 Decision port
 -------------
 
