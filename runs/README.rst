@@ -1,16 +1,28 @@
 Runs
 ====
 
-Every run of the flow that reached a stage is listed here. Times are at the SS corner with the specification's derates and 40 ps of setup uncertainty, and clocks are ideal before the clock tree. Slack figures at global placement come from placement parasitics without timing repair. The lane SRAM has a typical view only, so every figure that depends on it is an estimate.
+Every run of the flow that reached a stage is listed here. Times are at the SS corner with the specification's derates and 40 ps of setup uncertainty, and clocks are ideal before the clock tree. Slack figures at global placement come from placement parasitics without timing repair, and the placed figures are read after setup repair and legalization. The SRAM has a typical view only, and the engine is timed on the lane's timing model, so every figure that depends on either is an estimate.
 
-===========  =========  ====================  ========  ===========  ========  ========  =====  ======================  ==============================
-Run          Level      Stage reached         WNS (ns)  TNS (ns)     Hold (ns)  Overflow  DRC    Area                    Record
-===========  =========  ====================  ========  ===========  ========  ========  =====  ======================  ==============================
-lane-s1      dq_lane    synthesis             n/a       n/a          n/a       n/a       n/a    9,117 um2, 71,772 cells  lane-first-synthesis.rst
-lane-p1      dq_lane    global placement      -2.880    -86.07       n/a       n/a       n/a    151.6 x 139.3 um die    lane-place-1.rst
-lane-p1r     dq_lane    global placement      -0.336    n/a          n/a       n/a       n/a    151.6 x 139.3 um die    lane-place-1.rst
-lane-p2      dq_lane    detailed placement    -0.342    -849.5       n/a       n/a       n/a    159.0 x 146.9 um die    lane-place-1.rst
-engine-s1    dq_engine  synthesis             n/a       n/a          n/a       n/a       n/a    3,008 um2, 23,911 cells  lane-first-synthesis.rst
-===========  =========  ====================  ========  ===========  ========  ========  =====  ======================  ==============================
+=========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
+Run        Level      Stage reached          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area                                  Record
+=========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
+lane-s1    dq_lane    synthesis              n/a       n/a       n/a        n/a       n/a  9,117 um2, 71,772 cells               lane-first-synthesis.rst
+lane-p1    dq_lane    global placement       -2.880    -86.07    n/a        n/a       n/a  151.6 x 139.3 um die                  lane-place-1.rst
+lane-p1r   dq_lane    global placement       -0.336    n/a       n/a        n/a       n/a  151.6 x 139.3 um die                  lane-place-1.rst
+lane-p2    dq_lane    detailed placement     -0.342    -849.5    n/a        n/a       n/a  159.0 x 146.9 um die                  lane-place-1.rst
+engine-s1  dq_engine  synthesis              n/a       n/a       n/a        n/a       n/a  3,008 um2, 23,911 cells               lane-first-synthesis.rst
+ci-1       dq_lane    global placement (CI)  n/a       n/a       n/a        n/a       n/a  161.1 x 149.0 um die, 73,643 cells    ci-flow.rst
+ci-2       dq_lane    global placement (CI)  n/a       n/a       n/a        n/a       n/a  161.1 x 149.0 um die, 73,643 cells    ci-flow.rst
+lane-p3    dq_lane    setup repair           -0.051    -88.1     -0.009     n/a       n/a  161.1 x 149.0 um die, 83,707 cells    lane-place-3.rst
+lane-p4    dq_lane    setup repair, stopped  -0.161    -385.3    n/a        n/a       n/a  160.7 x 148.5 um die, 73,115 cells    lane-place-4.rst
+lane-p5    dq_lane    setup repair           -0.055    -92.0     -0.009     n/a       n/a  161.1 x 149.0 um die, 83,891 cells    lane-place-4.rst
+engine-p1  dq_engine  global route trial     -0.087    -0.110    -0.010     0         n/a  668.6 x 334.3 um L, 38,122 instances  engine-place-1.rst
+engine-p2  dq_engine  global route trial     0.007     0.000     -0.008     0         n/a  668.6 x 334.3 um L, 38,165 instances  engine-place-1.rst
+engine-p3  dq_engine  global route trial     -0.002    -0.002    -0.008     0         n/a  668.6 x 334.3 um L, 38,489 instances  engine-place-1.rst
+=========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
 
-Run lane-p1r is lane-p1's global placement timed again with the flow constraints that followed from it. Run lane-p2 is the lane sized with the placement growth allowance, with the figures read after port buffering, electrical repair and legalization and before setup repair (3,022 failing endpoints). No routing has been run, so the hold, overflow and DRC columns are empty.
+Run lane-p1r is lane-p1's global placement timed again with the flow constraints that followed from it. Run lane-p2 is the lane sized with the placement growth allowance, with the figures read before setup repair (3,022 failing endpoints). Run lane-p4 was stopped during setup repair, and its figures are those at the stop. Runs lane-p3 and lane-p5 place the same netlist, lane-p5 with electrical repair that sees the wire load. The hold column is read before any hold repair. The overflow column comes from the global-route trial of the engine, and no run has been routed in detail, so the DRC column is empty. The early sign-off runs of both levels are described in early-signoff.rst, and the checks shown to fail on a bad input in flow-checks.rst.
+
+.. image:: dq_lane_placed.png
+
+.. image:: dq_engine_placed.png

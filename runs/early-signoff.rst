@@ -35,3 +35,37 @@ excepted endpoints     37,244                0
 multicycle paths       15                    0
 verdict                SIGNOFF PARTIAL       SIGNOFF PARTIAL
 =====================  ====================  ==============
+
+Runs on the placed lane
+-----------------------
+
+On the CI database of run lane-p5 (``make ci-flow``, then ``signoff run signoff/dq_lane.toml --early build/lane/4_1_global.odb --out build/flow2-early-lane``) the lane passes:
+
+::
+
+   PASS  placement    2 of 2 items passed, 7 s
+   PASS  exceptions   3 of 3 items passed, 52 s
+   PASS  constrained  19 of 19 items passed, 52 s
+   PASS  sdc          22 of 22 items passed, 52 s
+   figures: timed_endpoints=37876 exceptions=2 excepted_endpoints=0
+   SIGNOFF PARTIAL dq_lane (not signed off)
+
+The engine passed on its netlist (``--early build/engine/1_synth.v --out build/flow2-early-engine``) while the lane had no Liberty view, with the note that paths into the lanes were not judged. Once the lane abstract is built, the same run fails before any check:
+
+::
+
+   ERROR sdc          0 of 1 items passed, 0 s
+           error run: a macro's lib has no entry for TT, typical or typical
+
+Sign-off times every corner of the kit, the typical one too, and the lane's entry in the engine's sign-off configuration gives only the slow and fast views. ``make lane-abstract`` now writes ``dq_lane_TT.lib`` as well. With ``typical = "build/lane/dq_lane_TT.lib"`` added to that entry, in a scratch copy of the project, the early run of the engine passes and judges the paths into the lanes:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 21 s
+   PASS  constrained  19 of 19 items passed, 21 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, ent_rst_n
+   PASS  sdc          23 of 23 items passed, 21 s
+   figures: timed_endpoints=10332 exceptions=10 excepted_endpoints=340 max_delays_ns=2.916
+   SIGNOFF PARTIAL dq_engine (not signed off)
+
+The sign-off configuration itself is not changed here, so the early run of the engine fails in a build folder that holds the lane abstract until the entry is added. CI builds no abstract and is not affected.

@@ -42,6 +42,6 @@ A later check of the design rules on this database (``report_check_types -max_sl
 
    u_context/g_copy[1].g_border[5].u_column/_185_/C1   90.0  397.4 -307.4 (VIOLATED)
 
-Electrical repair in ``flow/place.tcl`` had run without placement parasitics and so saw no wire load. It now estimates them first, and ``flow/repair.tcl`` repairs slew and capacitance again after setup repair. The slack of this run therefore rests on slews that break the design rules, and run lane-p5 replaces it.
+Electrical repair in ``flow/place.tcl`` had run without placement parasitics and so saw no wire load. It now estimates them first, and ``flow/repair.tcl`` repairs slew and capacitance again after setup repair. Run lane-p5 repeats this run with that flow. The worst of the 566 pins later turned out to lie on constant nets that carry no timing path, as the record of run lane-p5 explains.
 
 Not checked here: hold repair, which follows the clock tree, and the total negative slack, which stays large because about 2,900 store and cost registers end the same loop.

@@ -14,7 +14,7 @@ model = ["tb/fakeram_256x64.sv"]
 name = "dq_lane"
 lef = "build/lane/dq_lane.lef"
 gds = "build/lane/6_final.gds"
-lib = { slow = "build/lane/dq_lane_SS.lib", fast = "build/lane/dq_lane_FF.lib" }
+lib = { slow = "build/lane/dq_lane_SS.lib", typical = "build/lane/dq_lane_TT.lib", fast = "build/lane/dq_lane_FF.lib" }
 
 [[mode]]
 name = "func"
