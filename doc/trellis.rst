@@ -178,3 +178,14 @@ The template needs the stored values of positions that later positions can still
 - the corner, for each subblock diagonal difference ``sx - sy``, the local (0, 0) value of the most recently finished subblock with that difference.
 
 In reverse diagonal order the most recent finished subblock in column ``sx`` is the one below, the most recent in row ``sy`` is the one to the right, and the most recent with the same difference is the one below and to the right, because no other subblock of that difference lies between them. So every template tap of every position is found in these arrays: a tap in the current subblock from the current array, a tap one or two rows below the subblock from the row border, one or two columns to the right from the column border, and the tap ``(x+1, y+1)`` of local (3, 3) from the corner. The arrays hold 16 + 64 + 64 + 15 = 159 values for a 32x32 unit, against the 110 that a store allocated by coded subblock would need. The fixed layout costs about 200 more flip-flops per state and needs no address logic in the one-cycle loop. The reference model checks for every unit shape that each tap read from the arrays equals the tap read from the full level map.
+
+Departures from VVC
+-------------------
+
+The rate model estimates the bits of VVC residual coding and differs from it where the exact rule would lengthen the one-cycle loop or the level store. Each departure changes the estimated rate only, and every result stays a legal set of levels.
+
+- The escape of the Golomb-Rice length is ``5 + 2 * msb((v >> r) - 4) + r``, one bit shorter than VVC's for the same value, so a value just past the escape costs the same as the one before it.
+- The last-position contexts take their offset and shift from the coded size, where VVC takes them from the transform size and uses the coded size only for the longest prefix.
+- A bypass-coded level 0 costs ``16 * (1 + rice0)``, without VVC's mapping of the zero position.
+- The significance flag inferred at the last position of a coded subblock whose other levels are zero is still charged.
+- The rules for the last position apply per transform unit. VVC decides whether ``lfnst_idx`` is sent from the whole coding unit, so rule 2 can forbid a luma start at DC that the chroma would have allowed. The engine then loses a choice but never gives an illegal result.
