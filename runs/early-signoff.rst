@@ -69,3 +69,8 @@ Sign-off times every corner of the kit, the typical one too, and the lane's entr
    SIGNOFF PARTIAL dq_engine (not signed off)
 
 The sign-off configuration itself is not changed here, so the early run of the engine fails in a build folder that holds the lane abstract until the entry is added. CI builds no abstract and is not affected.
+
+Placed engine
+-------------
+
+With the lane's typical view named in the engine's configuration, the early run on the placed engine (``signoff run signoff/dq_engine.toml --early build/engine/4_place.odb``, run engine-p3 at commit 8970924) gave SIGNOFF PARTIAL: placement (taps) 2 of 2, constrained 19 of 19, exceptions 3 of 3 and sdc 23 of 23 items passed, with 18,416 endpoints timed. The resets are bounded by their set_max_delay alone, as the run notes.
