@@ -36,7 +36,10 @@ LANE_FLOORPLAN := LANE_UTILIZATION=$(LANE_UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(
 # placement
 LANE_DENSITY := 0.68
 ENGINE_DENSITY := 0.60
-PLACE := flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl flow/scan_stitch_engine.tcl
+# each level's placement hash holds only the scan script that it sources
+PLACE := flow/place.tcl flow/checks.tcl
+LANE_PLACE_FILES := $(PLACE) flow/scan_stitch.tcl
+ENGINE_PLACE_FILES := $(PLACE) flow/scan_stitch_engine.tcl
 
 PYTHON_EXE ?= python3
 
@@ -85,7 +88,7 @@ $(LANE)/3_pdn.odb: $(LANE)/3_pdn.hash
 LANE_PLACE := SDC=constraints/dq_lane.sdc TOP_SIGNAL_LAYER=M6 PLACE_DENSITY=$(LANE_DENSITY) SCAN_STITCH=1 SCAN_SCRIPT=scan_stitch.tcl
 
 $(LANE)/4_2_legal.hash: $(LANE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
+	@$(STAMP) $@ $(LANE)/3_pdn.odb $(LANE_PLACE_FILES) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
 
 $(LANE)/4_2_legal.odb: $(LANE)/4_2_legal.hash
 	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_2_legal.log
@@ -102,7 +105,7 @@ $(LANE)/4_place.odb: $(LANE)/4_place.hash
 	BUILD=$(LANE) $(LANE_REPAIR) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LANE)/4_place.log
 
 $(LANE)/4_1_global.hash: $(LANE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(LANE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
+	@$(STAMP) $@ $(LANE)/3_pdn.odb $(LANE_PLACE_FILES) $(LOAD) constraints/dq_lane.sdc -- $(LANE_PLACE)
 
 $(LANE)/4_1_global.odb: $(LANE)/4_1_global.hash
 	BUILD=$(LANE) $(LANE_PLACE) STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/4_1_global.log
@@ -226,7 +229,7 @@ signoff/dq_engine.power.toml: $(ENGINE)/3_pdn.odb scripts/bump_sources.py
 ENGINE_PLACE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 PLACE_DENSITY=$(ENGINE_DENSITY) SCAN_STITCH=1 SCAN_SCRIPT=scan_stitch_engine.tcl
 
 $(ENGINE)/4_2_legal.hash: $(ENGINE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/3_pdn.odb $(PLACE) $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_PLACE)
+	@$(STAMP) $@ $(ENGINE)/3_pdn.odb $(ENGINE_PLACE_FILES) $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_PLACE)
 
 $(ENGINE)/4_2_legal.odb: $(ENGINE)/4_2_legal.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_PLACE) STOP_AFTER_GLOBAL=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(ENGINE)/4_2_legal.log

@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 global_connect
 check_supplies
 
+# the database, the DEF and the netlist are written ahead of extraction,
+# which drops the router's patches (minimum-area and enclosure fixes)
+write_verilog $out/6_final.v
+write_def $out/6_final.def
+write_db $out/6_final.odb
+
 # extraction
 # the platform has one set of extraction rules, so every corner reads the
 # same parasitics
@@ -28,6 +34,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/fina
 report_design_area
 finish_checks $out/final_checks.rpt
 
-write_verilog $out/6_final.v
-write_def $out/6_final.def
-write_db $out/6_final.odb

@@ -156,11 +156,12 @@ place_row $south M5 [expr {$corner_x + 2.016}] [expr {$leg - 0.192}] $pitch 0 $u
 place_row $west M4 [expr {$corner_x - 0.192}] [expr {$leg + 2.016}] 0 $pitch $flat
 
 # core clock and decision port at the foot of the channel between lanes 1 and 2
-# the decision pins take M7 on both sides of the clock, above the lane edges
+# the decision pins take every second M7 track on both sides of the clock, so
+# that the row stays inside the channel and clear of the lanes' obstructions
 set foot [expr {2 * $lane_width + 1.5 * $channel}]
 set decision [pins_matching dec_*]
 set half [expr {[llength $decision] / 2}]
-set dec_pitch 0.256
+set dec_pitch 0.128
 place_pin -pin_name core_clk -layer M7 -location "$foot 0.192" -pin_size {0.064 0.384}
 place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - $half * $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
 place_row [lrange $decision $half end] M7 [expr {$foot + $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
