@@ -22,6 +22,7 @@ engine-p3  dq_engine  global route trial     -0.002    -0.002    -0.008     0   
 lane-c1    dq_lane    clock tree             -0.145    -195.0    -0.122     n/a       n/a  89,086 instances                      lane-route-1.rst
 lane-r1    dq_lane    global route           -0.169    -334.0    -0.075     0         n/a  91,759 instances                      lane-route-1.rst
 lane-r1    dq_lane    GDS, sign-off          -0.136    -268.1    -0.079     0         0    24,016 um2 die, 197,251 instances     lane-route-1.rst
+lane-r2    dq_lane    GDS, sign-off          -0.136    -268.1    -0.079     0         0    24,016 um2 die, 197,251 instances     lane-final-2.rst
 engine-p4  dq_engine  setup repair           -0.032    -0.036    -0.001     n/a       n/a  668.6 x 334.3 um L, 39,588 instances  engine-route-1.rst
 engine-r1  dq_engine  global route           -0.962    -101.4    -0.092     37        n/a  45,947 instances                      engine-route-1.rst
 engine-r1  dq_engine  GDS, sign-off          -0.853    -82.6     -0.091     37        7    668.6 x 334.3 um L, 273,585 inst.     engine-route-1.rst

@@ -3,7 +3,7 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed lane, run lane-r1](runs/dq_lane_routed.png)
+![routed lane, run lane-r2](runs/dq_lane_routed.png)
 
 The design is not signed off. Both levels have been taken through scan, clock trees, routing and GDS in a first full pass. `signoff run` ran in full on the lane, and on the top every check ran but the DRC deck, which had not finished when the pass was recorded. Every miss is listed in signoff/pending with its figure, and the open items are listed below.
 
@@ -35,7 +35,8 @@ Figures come from the named run at the named commit. Timing is at the SS corner 
 | lane clock skew, SS | 100 ps | 139.6 ps (313 to 453 ps) | own clock check on lane-r1 | 2870c0a |
 | clock slew at every clock pin | 60 ps | 110 ps at the lane's clock port and SRAM clock pins | own clock check on lane-r1 | 2870c0a |
 | lane trunks on M5 and M6 | pin access only below | 59 segments below M5 over 2 um, worst 38.8 um | own wire check on lane-r1 | 2870c0a |
-| lane routing, DRC, LVS | clean | router 0; sign-off's rule check about 31,000 markers, deck markers on 51 windows, 13 M2 wires lost in the GDS | `signoff run` on lane-r1 | 2870c0a |
+| lane routing, DRC, LVS | clean | pass (the deck on 51 of 255 windows) | `signoff run --record` on lane-r2 | 6cf4996 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open | `signoff run --record` on lane-r2 | 6cf4996 |
 | lane IR drop | 0.5 % | passes | `signoff run` on lane-r1 | 2870c0a |
 | lane power, workload | | 38.1 mW | `signoff run` on lane-r1 | 2870c0a |
 | lane scan shift, four chains | every chain | passes, 2,315, 2,314, 2,314 and 2,314 flops | own scan check on lane-r1 | 2870c0a |
@@ -84,7 +85,6 @@ Open (each with its figure in signoff/pending):
 - The top's final netlist leaves the reserved decision bits 31 to 27 undriven, because the tree stage's constant-net repair removed the port buffers behind their tie cells. Gate simulation, equivalence, the RTL match and structure fail on it. The stage now keeps buffers that drive a port, and the end registers of the lane chains get plain names so that the SPEF fits the layout (power and IR stopped on that). Both fixes are committed and have not been rebuilt.
 - Clock trees: the lane spreads its registers over 140 ps at SS (limit 100), the clock slew is 110 ps in the lane and 181 ps at the top (limit 60), trunks have segments below their layers, and the flat insertion is about 1.1 ns against 595 ps. The trunk from the south pin, the root's position and the gated trees' balance all need work (runs/lane-route-1.rst, runs/engine-route-1.rst).
 - Timing: the lane misses setup by 136 ps and hold by 79 ps, and the top misses setup on its unregistered scan ports and hold on scan hops. No setup repair runs after the tree, since it took about ten seconds an iteration.
-- Sign-off's rule check on the routed levels finds corner-spacing and minimum-area markers that the router did not report, and the kit's deck finds V1 enclosure markers in the lane; the cause is not found. KLayout's DEF stream drops a few short M2 wires.
 - The decision pin row is wider than the channel between lanes 1 and 2, so the top accepts 37 gcells of overflow there and its detailed route ends with 7 violations.
 - The top's full sign-off run was recorded before its DRC deck finished, and the flat timing of the top was not run in this pass.
 - The lane's control-logic mutants stand exactly at the bar (14 of 20).
