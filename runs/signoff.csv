@@ -1,4 +1,21 @@
 name,figure,value
+dq_engine,bench_ctu_cycles,6436
+dq_engine,bench_decision_latency,18
+dq_engine,bench_stream_ctu_cycles,6525
+dq_engine,bench_unit_cycles,258.26
+dq_engine,cell_area_um2,4435.08
+dq_engine,core_area_um2,222396
+dq_engine,die_area_um2,223508
+dq_engine,excepted_endpoints,340
+dq_engine,exceptions,10
+dq_engine,hold_slack_ns,-0.093506
+dq_engine,max_delays_ns,2.916
+dq_engine,period_ns,1.25
+dq_engine,power_mw,180.356
+dq_engine,setup_slack_ns,-0.716393
+dq_engine,synth_cells,23723
+dq_engine,timed_endpoints,18556
+dq_engine,wire_length_um,368106
 dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525

@@ -5,7 +5,7 @@ Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, 
 
 ![routed lane, run lane-r2](runs/dq_lane_routed.png)
 
-The design is not signed off. Both levels have been taken through scan, clock trees, routing and GDS in a first full pass. `signoff run` ran in full on the lane, and on the top every check ran but the DRC deck, which had not finished when the pass was recorded. Every miss is listed in signoff/pending with its figure, and the open items are listed below.
+The design is not signed off. Both levels have been taken through scan, clock trees, routing and GDS, and `signoff run --record` ran in full at both levels (runs lane-r2 and engine-r2). The lane is SIGNOFF OPEN on timing, clocks and slew. Every miss is listed in signoff/pending with its figure, and the open items are listed below.
 
 RTL freeze
 ----------
@@ -24,7 +24,7 @@ Figures come from the named run at the named commit. Timing is at the SS corner 
 | throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | bench `workload` | 7b24cda |
 | decision latency | 20 core cycles | 18 | bench, every run | 7b24cda |
 | 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | bench `mixed` | 7b24cda |
-| bench runs passing | all | all at both levels | `signoff run` at both levels | 43c6eef |
+| bench runs passing | all | all at both levels | `signoff run` at both levels | 4a78bba |
 | coverage, lines and branches | 90 % | 100 % and 100 % at both levels | runs/coverage.rst | 7b24cda |
 | mutants caught, all modules | 26 of 30 | engine 28, lane 27 | runs/coverage.rst | 7b24cda |
 | mutants caught, control logic | 14 of 20 | engine 19, lane 14 | runs/coverage.rst | 7b24cda |
@@ -41,15 +41,18 @@ Figures come from the named run at the named commit. Timing is at the SS corner 
 | lane power, workload | | 38.1 mW | `signoff run` on lane-r1 | 2870c0a |
 | lane scan shift, four chains | every chain | passes, 2,315, 2,314, 2,314 and 2,314 flops | own scan check on lane-r1 | 2870c0a |
 | lane equivalence, RTL match, gate simulation | pass | pass | `signoff run` on lane-r1 | 2870c0a |
-| engine routed, flow's own timing | 0 | -0.853 ns setup (path from scan_en into the entropy domain, flow mode only), -0.091 ns hold | engine-r1 | 43c6eef |
-| engine sign-off setup and hold, SS | 0 | -0.476 ns (scan_in into lane 3), -0.071 ns hold | `signoff run` on engine-r1 | 43c6eef |
-| flat clock insertion from core_clk | 595 ps | about 1.1 ns (estimate from the tree stage; the flat check did not run) | engine-r1 | 43c6eef |
+| engine routed, flow's own timing | 0 | -0.827 ns setup (path from scan_en into the entropy domain, flow mode only), -0.094 ns hold | engine-r2 | 4a78bba |
+| engine sign-off setup and hold | 0 | -0.488 ns at SS (scan_in into lane 3), -0.716 ns to scan_out[16], hold -0.094 ns at FF | `signoff run --record` on engine-r2 | 4a78bba |
+| engine flat timing, lanes linked | 0 | setup -819.7 ps at SS, hold -93.5 ps at FF | own flat check on engine-r2 | 4a78bba |
+| flat clock insertion and skew from core_clk | 595 ps, 100 ps | 923.3 ps, skew 250.6 ps at SS | own flat clock check on engine-r2 | 4a78bba |
 | top channel and lane channels | 18.1 and 8.016 um | 18.108 and 8.016 um | own channel check on engine-r1 | 43c6eef |
-| SLVT share | 35 % | lane 22.3 %, top 13.7 %, engine 21.5 % | own check on lane-r1 and engine-r1 | 43c6eef |
+| SLVT share | 35 % | lane 22.3 %, top 14.2 %, engine 21.6 % | own check on lane-r2 and engine-r2 | 4a78bba |
 | scan shift, all 20 chains | every chain | passes (lane chains 2,316 and 2,315 through the end registers, core chains 1,324, 1,324, 1,325, entropy chain 102) | own scan check on engine-r1 | 43c6eef |
-| top routing | no overflow | 37 gcells over at the decision pin row, 7 router violations there | engine-r1 | 43c6eef |
-| engine gate simulation, equivalence | pass | fails: reserved dec_data[31:27] left undriven by the flow | `signoff run` on engine-r1 | 43c6eef |
-| IR drop at the top | 1.5 % | not computed (SPEF naming fault); trial on the placed top 2.0 % at top cells with 1.6 um straps | `signoff run`, runs/engine-scan-power.rst | 43c6eef |
+| top routing | no overflow | no overflow, router 0 violations, sign-off routing and LVS pass | engine-r2 | 4a78bba |
+| top DRC | no class beyond a stock block's | M4.W.3, M5.W.3, M7.W.3 on the top's pins (even pin widths), M5.AUX.3 at the lane clock pins | `signoff run --record` on engine-r2 | 4a78bba |
+| engine gate simulation, equivalence | pass | pass | `signoff run --record` on engine-r2 | 4a78bba |
+| IR drop at the top | 1.5 % | 2.77 % on VDD, 2.57 % on VSS, worst inside lanes 1 and 3 | `signoff run --record` on engine-r2 | 4a78bba |
+| engine power, workload | | 180.4 mW | `signoff run --record` on engine-r2 | 4a78bba |
 
 Documents
 ---------
@@ -78,13 +81,13 @@ It rebuilds every level from the RTL to GDS (the lane first, then its views, the
 Open items
 ----------
 
-Closed in this state: the full RTL, frozen; coverage of every line and branch at both levels; both levels through scan, clock tree, routing with no overflow and no routing violation, fill and GDS; the lane's views from its routed database; the top's scan chains, with each lane chain ending in a top register at its pin; the bump feed points of the top; the project's own sign-off scripts, each seen to fail on a bad input; the first full sign-off run at both levels.
+Closed in this state: the full RTL, frozen; coverage of every line and branch at both levels; both levels through scan, clock tree, routing with no overflow and no routing violation, fill and GDS; the lane's views from its routed database; the top's scan chains, with each lane chain ending in a top register at its pin; the bump feed points of the top; the project's own sign-off scripts, each seen to fail on a bad input; full sign-off runs at both levels, recorded in runs/signoff.csv; the flat timing across the hierarchy on the routed levels.
 
 Open (each with its figure in signoff/pending):
 
-- The top's final netlist leaves the reserved decision bits 31 to 27 undriven, because the tree stage's constant-net repair removed the port buffers behind their tie cells. Gate simulation, equivalence, the RTL match and structure fail on it. The stage now keeps buffers that drive a port, and the end registers of the lane chains get plain names so that the SPEF fits the layout (power and IR stopped on that). Both fixes are committed and have not been rebuilt.
-- Clock trees: the lane spreads its registers over 140 ps at SS (limit 100), the clock slew is 110 ps in the lane and 181 ps at the top (limit 60), trunks have segments below their layers, and the flat insertion is about 1.1 ns against 595 ps. The trunk from the south pin, the root's position and the gated trees' balance all need work (runs/lane-route-1.rst, runs/engine-route-1.rst).
-- Timing: the lane misses setup by 136 ps and hold by 79 ps, and the top misses setup on its unregistered scan ports and hold on scan hops. No setup repair runs after the tree, since it took about ten seconds an iteration.
-- The decision pin row is wider than the channel between lanes 1 and 2, so the top accepts 37 gcells of overflow there and its detailed route ends with 7 violations.
-- The top's full sign-off run was recorded before its DRC deck finished, and the flat timing of the top was not run in this pass.
+- Clock trees: the lane spreads its registers over 140 ps at SS (limit 100) and the clock slew reaches 110 ps in the lane and 143 ps at the top (limit 60). Flat insertion is 923 ps against 595 ps, with 251 ps of skew, because the top's tree reaches the lane pins late and then delays its own registers to match the lanes. Trunks have long segments below their layers (runs/lane-route-1.rst, runs/engine-route-2.rst).
+- Timing: the lane misses setup by 136 ps and hold by 79 ps, and the top misses setup on its unregistered scan ports in functional mode and hold on scan hops. No setup repair runs after the tree.
+- The top's DRC deck rejects the top's port pins, whose widths are even multiples of the minimum width, and the lanes' clock pins where the top joins them. The top's pin widths are fixed in the floorplan script and not rebuilt; the lane's clock pin needs the same change and a lane rebuild.
+- Static IR drop at the top is 2.77 % against 1.5 %.
+- The rtl check at the top reports dec_data[26] and 302 registers of merged or renamed registers as differing; equivalence and gate simulation pass on the same netlist, and the cause is not settled.
 - The lane's control-logic mutants stand exactly at the bar (14 of 20).
