@@ -136,14 +136,16 @@ proc pins_matching {pattern} {
   }
   return [lsort -dictionary $names]
 }
-set upright {0.048 0.384}
-set flat {0.384 0.048}
+# pin widths are odd multiples of the layer's minimum width, since the deck
+# rejects even multiples (M4.W.3, M5.W.3, M7.W.3)
+set upright {0.024 0.384}
+set flat {0.384 0.024}
 
 # level stream and entropy clock on the notch edges
 # ent_clk takes the inner corner, and the level pins alternate outward between
 # the south notch edge (M5) and the west notch edge (M4)
 set pitch $::env(NOTCH_PIN_PITCH)
-place_pin -pin_name ent_clk -layer M5 -location "[expr {$corner_x + 1.008}] [expr {$leg - 0.192}]" -pin_size $upright
+place_pin -pin_name ent_clk -layer M5 -location "[expr {$corner_x + 1.008}] [expr {$leg - 0.192}]" -pin_size {0.072 0.384}
 set south {}
 set west {}
 foreach {first second} [pins_matching lvl_*] {
@@ -162,9 +164,9 @@ set foot [expr {2 * $lane_width + 1.5 * $channel}]
 set decision [pins_matching dec_*]
 set half [expr {[llength $decision] / 2}]
 set dec_pitch 0.128
-place_pin -pin_name core_clk -layer M7 -location "$foot 0.192" -pin_size {0.064 0.384}
-place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - $half * $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
-place_row [lrange $decision $half end] M7 [expr {$foot + $dec_pitch}] 0.192 $dec_pitch 0 {0.064 0.384}
+place_pin -pin_name core_clk -layer M7 -location "$foot 0.192" -pin_size {0.096 0.384}
+place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - $half * $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
+place_row [lrange $decision $half end] M7 [expr {$foot + $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
 
 # input stream, then scan and resets, down the west edge of the top region
 set west_pitch 0.48
