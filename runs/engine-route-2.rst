@@ -51,7 +51,7 @@ TT      -413.4                     -87.8
 FF      -190.1                     -93.5
 ======  =========================  =========================
 
-The flat clock check reads the insertion from the ``core_clk`` port at 923.3 ps at SS (limit 595), with skew 250.6 ps (limit 100) from the lanes' rate-table registers to the top's unit queue, and 190 pins over the 60 ps slew limit, the worst 143.3 ps at the lane 0 root buffer's input. The clock wire check finds 58 trunk segments below M6 longer than 2 um, the worst 96.7 um on M4. The SLVT share is 22.3 % in the lane, 14.2 % at the top and 21.6 % over the engine, and the channel check passes. The scan shift simulation of the top was not finished on engine-r2 when this record was written.
+The flat clock check reads the insertion from the ``core_clk`` port at 923.3 ps at SS (limit 595), with skew 250.6 ps (limit 100) from the lanes' rate-table registers to the top's unit queue, and 190 pins over the 60 ps slew limit, the worst 143.3 ps at the lane 0 root buffer's input. The clock wire check finds 58 trunk segments below M6 longer than 2 um, the worst 96.7 um on M4. The SLVT share is 22.3 % in the lane, 14.2 % at the top and 21.6 % over the engine, and the channel check passes. The scan shift simulation passes on all 20 chains of engine-r2 (41,119 scan flops, every clock gate and scan flop on scan_en), in 23 minutes.
 
 Cause of the clock misses
 -------------------------

@@ -47,7 +47,7 @@ Figures come from the named run at the named commit. Timing is at the SS corner 
 | flat clock insertion and skew from core_clk | 595 ps, 100 ps | 923.3 ps, skew 250.6 ps at SS | own flat clock check on engine-r2 | 4a78bba |
 | top channel and lane channels | 18.1 and 8.016 um | 18.108 and 8.016 um | own channel check on engine-r1 | 43c6eef |
 | SLVT share | 35 % | lane 22.3 %, top 14.2 %, engine 21.6 % | own check on lane-r2 and engine-r2 | 4a78bba |
-| scan shift, all 20 chains | every chain | passes (lane chains 2,316 and 2,315 through the end registers, core chains 1,324, 1,324, 1,325, entropy chain 102) | own scan check on engine-r1 | 43c6eef |
+| scan shift, all 20 chains | every chain | passes (lane chains 2,316 and 2,315 through the end registers, core chains 1,324, 1,324, 1,325, entropy chain 102) | own scan check on engine-r2 | 4a78bba |
 | top routing | no overflow | no overflow, router 0 violations, sign-off routing and LVS pass | engine-r2 | 4a78bba |
 | top DRC | no class beyond a stock block's | M4.W.3, M5.W.3, M7.W.3 on the top's pins (even pin widths), M5.AUX.3 at the lane clock pins | `signoff run --record` on engine-r2 | 4a78bba |
 | engine gate simulation, equivalence | pass | pass | `signoff run --record` on engine-r2 | 4a78bba |
