@@ -354,13 +354,15 @@ include own.mk phys.mk
 OWN_CHECKS := own-flat-timing:engine own-clock:engine own-clock-wires:lane own-clock-wires:engine \
   own-scan:lane own-scan:engine own-scan-ports:engine own-slvt:engine own-channels:engine own-utilization:lane
 .PHONY: signoff signoff-lane signoff-engine own-checks
+# SIGNOFF_FLAGS=--record writes the figures of a release build to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: signoff-lane signoff-engine own-checks check-four-state
 
 signoff-lane: lane-final lane-abstract
-	signoff run signoff/dq_lane.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/dq_lane.toml
 
 signoff-engine: signoff-lane engine-final signoff/dq_engine.power.toml
-	signoff run signoff/dq_engine.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/dq_engine.toml
 
 own-checks: lane-final engine-final
 	@status=0; for check in $(OWN_CHECKS); do \
