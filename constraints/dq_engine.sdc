@@ -89,9 +89,12 @@ if {$mode eq "func"} {
   # captures D. The chip observes scan_out only in shift. Hold stays, since
   # it is the same check as in shift. tests/scan/check_scan_ports.py shows
   # the netlist part on the final views, and the functional run of
-  # tests/scan/run_scan.py asserts that random scan inputs change no output
+  # tests/scan/run_scan.py asserts that random scan inputs change no output.
+  # The flops that close the lane chains beside the scan_out ports take the
+  # lane's scan_out on SI alone, so the same holds for them
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -setup -to [get_pins {scan_end_*_reg/SI}]
 }
 
 if {$mode eq "flow"} {

@@ -531,6 +531,14 @@ def functional_run(args, modules, netlists):
                             f"with scan inputs at 0, {unknown} edges with an unknown output)")
     counts = [int(value) for value in re.findall(r"\d+", traffic.group(1))]
     report(changes > 0 and all(counts), f"the run carried traffic, with outputs changing at {changes} edges")
+    if args.level == "engine":
+        ends = re.search(r"FUNC CHAIN ENDS (\d+) lane scan_out changes, (\d+) chain end changes", text)
+        if not ends:
+            stop(f"the functional simulation reports no chain ends, see {args.out}/func.log")
+        lane_changes, end_changes = (int(value) for value in ends.groups())
+        report(lane_changes > 0 and end_changes == 0,
+               f"the lane chain end flops ignore SI with scan_en low (lane scan_out changed at {lane_changes} "
+               f"core edges, scan_out[15:0] at {end_changes})")
 
 
 def main():

@@ -71,6 +71,14 @@ module scan_func_tb;
   wire in_ready = observed[0];
   wire dec_valid = observed[1];
   wire lvl_valid = observed[42];
+
+  // chains 0 to 15 leave the lanes into the flops beside the scan_out ports,
+  // which must keep their tied D while scan_en is low
+  wire [15:0] lane_scan_out = {dut.u_lane3.scan_out, dut.u_lane2.scan_out, dut.u_lane1.scan_out,
+                               dut.u_lane0.scan_out};
+  wire [15:0] chain_end = observed[130:115];
+  logic [15:0] lane_scan_last;
+  logic [15:0] chain_end_last;
 `else
   logic [INPUTS-1:0] stimulus = '0;
 
@@ -163,6 +171,8 @@ module scan_func_tb;
   int          handshakes = 0;
   int          decisions = 0;
   int          level_beats = 0;
+  int          lane_scan_changes = 0;
+  int          chain_end_changes = 0;
   logic [OUTPUTS-1:0] previous;
 
   // outputs compare at every edge of either clock, from power-up
@@ -210,6 +220,12 @@ module scan_func_tb;
       next_beat++;
     end
     if (dec_valid === 1'b1) decisions++;
+    if (core_cycle > RESET_CYCLES + 2) begin
+      if (lane_scan_out !== lane_scan_last) lane_scan_changes++;
+      if (chain_end !== chain_end_last) chain_end_changes++;
+    end
+    lane_scan_last = lane_scan_out;
+    chain_end_last = chain_end;
 `else
     if (cost_valid === 1'b1 || trace_valid === 1'b1) decisions++;
 `endif
@@ -257,6 +273,8 @@ module scan_func_tb;
              cycles, mismatches, unknown, changes);
 `ifdef ENGINE
     $display("FUNC TRAFFIC %0d beats accepted, %0d decision cycles, %0d level beats", handshakes, decisions, level_beats);
+    $display("FUNC CHAIN ENDS %0d lane scan_out changes, %0d chain end changes", lane_scan_changes,
+             chain_end_changes);
 `else
     $display("FUNC TRAFFIC %0d cycles with cost_valid or trace_valid", decisions);
 `endif
