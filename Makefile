@@ -125,7 +125,7 @@ $(LANE)/dq_lane.lef: $(LANE)/dq_lane_SS.lib
 LANE_CLOCK := CLOCK_LAYERS=M5-M6 CLOCK_RC_LAYER=M5 CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' HOLD_MARGIN=10 \
   CLOCK_PORTS=core_clk CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TRUNK_SCRIPT=clock_trunk_lane.tcl \
-  CLOCK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TAP_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL
+  CLOCK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TAP_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_GATE_CELL=ICGx5_ASAP7_75t_SL
 # setup repair after the tree is bounded, since an iteration over the lane
 # takes about six seconds with both corners loaded and a repair of every
 # violating endpoint ran for over half an hour for 20 ps; the lane's takes the

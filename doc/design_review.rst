@@ -75,7 +75,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 13
      - The lane and top trunks at RVT: 316 ps from the south pin to the farthest lane pin and 423 ps from the lane pin to a gated register behind the widest gate's copy with two leaf levels, 740 ps flat against 595 ps.
      - serious
-     - Every clock cell is SLVT (BUFx16f and ICGx4), and the lane tree has a fixed depth with no leaf levels: each gate is copied for every group of at most 16 of its registers in a grid cell and drives the group directly, and ungated registers hang from a buffer at the same depth.
+     - Every clock cell is SLVT (BUFx16f and ICGx5, ICGx4 up to lane-r3), and the lane tree has a fixed depth with no leaf levels: each gate is copied for every group of at most 16 of its registers in a grid cell and drives the group directly, and ungated registers hang from a buffer at the same depth.
      - lane tree trials at placement (runs/lane-clock-1.rst), the own flat clock check on the routed engine (insertion at SS)
    * - 14
      - The decision output budget of 680 ps leaves 530 ps from the clock edge at the port, so a decision register with SLVT clock-to-output can take about 450 ps of insertion, and under the 100 ps skew every register is then bound near 450 ps, tighter than 595 ps.
