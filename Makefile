@@ -251,11 +251,15 @@ $(ENGINE)/4_place.odb: $(ENGINE)/4_place.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_REPAIR) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(ENGINE)/4_place.log
 
 # engine clock tree, with its trunks on m6 and m7, then routing and final views
+# the lane's registers arrive 193 to 246 ps after its clock pin in flat
+# timing at SS on lane-r3, against 167 to 215 ps in its timing view
+LANE_CLOCK_SCALE := 1.15
 ENGINE_CLOCK := CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL \
   CLOCK_PORTS='core_clk ent_clk' CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' HOLD_MARGIN=10 \
   CLOCK_TRUNK_SCRIPT=clock_trunk_engine.tcl CLOCK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TAP_BUFFER=BUFx8_ASAP7_75t_SL \
-  CLOCK_TRUNK_SPAN=100 CLOCK_GATE_CELL=ICGx2_ASAP7_75t_R CLOCK_TOP_LEAF_DELAY=75 CLOCK_GATE_LEAF_DELAY=85
+  CLOCK_TRUNK_SPAN=100 CLOCK_GATE_CELL=ICGx2_ASAP7_75t_R CLOCK_TOP_LEAF_DELAY=75 CLOCK_GATE_LEAF_DELAY=85 \
+  LANE_CLOCK_SCALE=$(LANE_CLOCK_SCALE)
 ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # the top's only hot spot is its decision pin row at the channel foot, which
 # is wider than the channel, so its overflow there is accepted in this pass

@@ -246,7 +246,10 @@ move_sinks [lmap member $gate_members {lindex $member 0}] $gate_clock
 # registers and srams hang below a middle buffer and five levels of halves
 # split by count, whose 32 ends are the taps, and the gate copies below four
 # levels of their own, so that a gate copy stands where a tap would
-set lane_clock_middle [expr {([lane_clock_path min] + [lane_clock_path max]) / 2}]
+# the lane view carries no derates, and its registers arrive later in flat
+# timing than its clock-tree path says, so the path is scaled by what the
+# lane's own layout measured
+set lane_clock_middle [expr {$::env(LANE_CLOCK_SCALE) * ([lane_clock_path min] + [lane_clock_path max]) / 2}]
 set leaf_delays [dict create registers $::env(CLOCK_TOP_LEAF_DELAY) gates $::env(CLOCK_GATE_LEAF_DELAY)]
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 set_propagated_clock [all_clocks]
