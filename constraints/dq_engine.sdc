@@ -91,10 +91,14 @@ if {$mode eq "func"} {
   # the netlist part on the final views, and the functional run of
   # tests/scan/run_scan.py asserts that random scan inputs change no output.
   # The flops that close the lane chains beside the scan_out ports take the
-  # lane's scan_out on SI alone, so the same holds for them
+  # lane's scan_out on SI alone, so the same holds for them. They are added
+  # by the scan stitch, so a synthesized netlist has none
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
-  set_false_path -setup -to [get_pins {scan_end_*_reg/SI}]
+  set chain_ends [get_pins -quiet {scan_end_*_reg/SI}]
+  if {[llength $chain_ends]} {
+    set_false_path -setup -to $chain_ends
+  }
 }
 
 if {$mode eq "flow"} {
