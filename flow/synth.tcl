@@ -30,7 +30,9 @@ foreach lib $libs {
 }
 read_liberty -overwrite -setattr liberty_cell -lib $sram_lib
 
-set slang_args [list --top $design --compat=vcs --ignore-assertions --no-implicit-memories --keep-hierarchy]
+# unpacked arrays are inferred as memories and mapped back to flip-flops word by
+# word, so that each bit keeps its rtl name (info_field[63][8], not info_field[638])
+set slang_args [list --top $design --compat=vcs --ignore-assertions --keep-hierarchy]
 if {[info exists ::env(PARAMETERS)]} {
   foreach parameter $::env(PARAMETERS) {
     lappend slang_args -G $parameter
@@ -46,7 +48,9 @@ setattr -unset init
 hierarchy -check -top $design
 
 # generic synthesis, hierarchy kept
-synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# -nordff keeps a register that addresses a case table out of the table's read
+# port, where it would come back from memory_map with a numbered name
+synth -top $design -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # register names survive mapping

@@ -80,7 +80,9 @@ The engine netlist is what synthesis writes from the present RTL, since a new sy
         u_compare.trace_base[0], u_compare.trace_base[1], u_compare.trace_base[2], ...
    note: 694 registers of the RTL have no partner: u_unit_queue.info_field[63][8], ...
 
-All of them lie on the traceback path of the unit queue, and 640 of the unpaired registers are the queue's ``info_field`` array, which the netlist names by bit (``info_field[100]``) and the RTL by entry and bit. The gate-level runs above check every decision bit and level beat and pass on the same netlist, so the cause is taken to be the pairing. It is not settled, and the rtl check at the engine stays open.
+All of them lie on the traceback path of the unit queue, and 640 of the unpaired registers are the queue's ``info_field`` array, which the netlist names by bit (``info_field[100]``) and the RTL by entry and bit. The gate-level runs above check every decision bit and level beat and pass on the same netlist, so the cause is taken to be the pairing. 
+
+The cause is in synthesis. Yosys read the RTL with ``--no-implicit-memories``, under which each unpacked array (``info_field``, ``size_field``) is flattened into one vector, so the bits lost their entry index. Without that option the arrays are inferred as memories and mapped back to flip-flops word by word, and each bit keeps its RTL name. The 40 bits of ``u_rate_build.split_fraction``, which addresses the ``log_table`` case lookup, were merged into the table's read port and came back with numbered names; ``synth -nordff`` keeps them as registers. The 277 differing registers all read the unpaired ones. With both changes (flow/synth.tcl), the engine's rtl check on a newly synthesized netlist passes: no register differs, none is unpaired, and 4,112 of 4,136 points are proved, with 24 (bits 69 to 71 of ``u_level_fifo.g_entry[*].data``) left to 20,000 random cycles. The engine loses 1,072 cells (23,751 to 22,679) with the same 4,075 flip-flops, gatesim passes 22 of 22 and equiv passes on it. In the lane, ``-nordff`` drops 4 flip-flops (``lx1`` and ``ly1`` in ``u_scan``, copies of ``local1``), and the lane's rtl check on its new netlist passes 7 of 7. The routed databases up to the release build were synthesized before this change.
 
 Open items
 ----------
@@ -88,5 +90,5 @@ Open items
 - The FIFO clear request is combinational into its synchronizer (RTL change, then the entry names ``u_reset.fifo_request_reg``).
 - The testbench judges outputs before reset has acted, so gatesim fails at both levels.
 - The engine's scan chains are not stitched, so structure fails there on the scan ports. Chain 19 must hold the entropy flip-flops, and no chain may end on a synchronizer's first stage. Neither can be judged before the engine is stitched.
-- The rtl check fails at the engine, on merged registers and on registers that it cannot pair. The cause of the remaining differences is not settled.
+- The rtl check at the engine fails on every routed database built before the synthesis change above, and passes on a synthesized netlist after it. It is judged again on the next build.
 - Every check here ran on placed or synthesized netlists. The final netlists, with the clock tree and hold buffers, have not been checked.
