@@ -45,6 +45,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-count lane-cts lane-route lane-final \
   engine-synth engine-floorplan engine-pdn engine-place engine-route-trial engine-cts engine-route engine-final \
+  lane-eco engine-eco \
   ci-flow floorplan-check clean-flow FORCE
 
 lane-synth: $(LANE)/1_synth.v
@@ -173,6 +174,25 @@ $(LANE)/5_2_route.hash: $(LANE)/5_1_global_route.odb FORCE
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
 	BUILD=$(LANE) $(LANE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/5_2_route.log
 
+# post-route eco: setup repair by sizing and threshold swap on the extracted
+# routes, electrical repair, hold repair where the eco breaks it, and a new
+# route of the nets whose pins changed. The routed level is extracted in a
+# session of its own first. The stage is not yet part of the chain to the
+# final database, since its detailed route has not been seen to finish
+ECO_REPAIR_TNS ?= 0
+ECO_REPAIR_ITERATIONS ?= 10
+ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap
+ECO_SETTINGS := ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_ITERATIONS=$(ECO_REPAIR_ITERATIONS) ECO_REPAIR_SEQUENCE=$(ECO_REPAIR_SEQUENCE)
+LANE_ECO := $(LANE_ROUTE) $(ECO_SETTINGS)
+lane-eco: $(LANE)/5_3_eco.odb
+
+$(LANE)/5_3_eco.hash: $(LANE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ECO)
+
+$(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.hash
+	BUILD=$(LANE) $(LANE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_extract.log
+	BUILD=$(LANE) $(LANE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_eco.log
+
 $(LANE)/6_final.hash: $(LANE)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc
 
@@ -295,6 +315,16 @@ $(ENGINE)/5_2_route.hash: $(ENGINE)/5_1_global_route.odb FORCE
 
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_2_route.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ENGINE)/5_2_route.log
+
+ENGINE_ECO := $(ENGINE_ROUTE) $(ECO_SETTINGS)
+engine-eco: $(ENGINE)/5_3_eco.odb
+
+$(ENGINE)/5_3_eco.hash: $(ENGINE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ECO)
+
+$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_3_eco.hash
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/5_3_extract.log
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/5_3_eco.log
 
 $(ENGINE)/6_final.hash: $(ENGINE)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc

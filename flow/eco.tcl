@@ -1,0 +1,192 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/stage.tcl
+open_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# extraction rewrites the wires that it reads and drops the router's patches,
+# so the routed database is extracted in a session of its own (ECO_EXTRACT=1)
+# that writes only the spef
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_2_route.spef
+  exit
+}
+
+proc slvt_share {block} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  return [format "%.1f %% of %d cells" [expr {100.0 * [dict get $counts SL] / $total}] $total]
+}
+
+# every signal net with the name, cell, place and orientation of each pin
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# routed parasitics
+# no parasitics source is set for the setup repair, so a resized cell keeps
+# the extracted wires of its nets
+foreach corner $corners {
+  read_spef -corner $corner $out/5_2_route.spef
+}
+
+# figures before the eco
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+puts "slew violations [sta::max_slew_violation_count]"
+puts "slvt share [slvt_share $block]"
+stage_report eco_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_start_electrical.rpt
+
+# cells and pins as routed
+remove_fillers
+set routed_pins [net_pins $block]
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# setup repair by sizing and threshold swap
+# the scan flops are freed for sizing here, since the loop starts and ends on
+# them and every equivalent of a scan flop is again a scan flop. Keep
+# ECO_REPAIR_TNS at 0 on the lane: the iteration bound then holds, while with
+# a share of the endpoints the repair ran on past it and through the later
+# phases at two or three iterations a minute, for under 1 ps of slack in 50
+unset_dont_use [get_lib_cells {*/SDFHx*}]
+repair_timing -setup -setup_margin 0 -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
+  -max_utilization 95 -sequence $::env(ECO_REPAIR_SEQUENCE) -phases LEGACY -skip_last_gasp -verbose
+set_dont_use [get_lib_cells {*/SDFHx*}]
+puts "slvt share after setup repair [slvt_share $block]"
+
+# electrical repair
+# the weak drivers that cross the sram channel only show their slew on the
+# routed wires. Buffered nets are estimated from their steiner trees, since
+# the global routes read back from the routed database do not reach every pin
+# (RSZ-0074)
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 95
+puts "slew violations after electrical repair [sta::max_slew_violation_count]"
+report_worst_slack -max -digits 3
+
+# hold repair only where the eco broke hold
+report_worst_slack -min -digits 3
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -max_utilization 95 -verbose
+}
+
+# legalize new and resized cells around the locked ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_masters $name]
+      && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# fill before routing, so the router sees the decaps' m1 obstructions
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+
+# wires of nets whose pins changed or moved
+set changed 0
+dict for {name places} [net_pins $block] {
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $places} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco nets to route $changed"
+
+set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
+
+# detailed route
+# on a routed block the router can stop with DRT-1231 at a pin of a net that
+# the eco did not touch; that net loses its wire too and the route is run
+# again
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $attempt == 3} {
+    utl::error FLW 68 "eco detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "DRT-1231 at $pin, net [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set violations [detailed_route_num_drvs]
+puts "detailed route violations $violations"
+check_antennas
+
+# results
+# nets that the eco touched are timed on their global routes until final
+# extracts them
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+puts "slew violations [sta::max_slew_violation_count]"
+puts "slvt share [slvt_share $block]"
+stage_report eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
+report_design_area
+global_connect
+check_supplies
+finish_checks $out/eco_checks.rpt
+write_db $out/5_3_eco.odb
+if {$violations > 0} {
+  utl::warn FLW 69 "$violations routing violations remain, see $out/5_3_eco_drc.rpt"
+}
