@@ -5,14 +5,7 @@ open_stage 5_1_global_route.odb
 read_guides $out/route.guide
 
 # fill before detailed routing, so the router sees the filled rows
-# every threshold flavour needs its own fillers beside its cells
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+fill_rows
 global_connect
 check_placement -verbose
 

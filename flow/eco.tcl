@@ -117,13 +117,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # fill before routing, so the router sees the decaps' m1 obstructions
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+fill_rows
 global_connect
 
 # wires of nets whose pins changed or moved

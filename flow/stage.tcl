@@ -18,3 +18,14 @@ proc stage_report {name} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::out/${name}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::out/${name}_hold.rpt
 }
+
+# every threshold flavour needs its own fillers beside its cells
+proc fill_rows {} {
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+}
