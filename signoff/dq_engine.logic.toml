@@ -42,6 +42,17 @@ from = ["u_level_fifo.g_entry[*].data[*]_reg"]
 to = ["u_level_fifo.lvl_data[*]_reg"]
 reason = "an entry is read into the level stream register only after the write pointer that covers it has passed its synchronizer"
 
+# scan inputs into the lanes
+# func mode holds scan_en low, so every scan flop captures D and the lane scan
+# inputs carry nothing; their setup is timed in shift mode alone, which makes
+# them asynchronous here
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low by case analysis in func mode, so no scan input is captured; tests/scan/check_scan_ports.py shows that each scan_in reaches only SI pins and lane scan inputs, and the functional scan bench asserts that random scan inputs change no output"
+
 # reserved decision bits
 [[allow]]
 what = "constant_output"
