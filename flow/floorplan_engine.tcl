@@ -159,14 +159,17 @@ place_row $west M4 [expr {$corner_x - 0.192}] [expr {$leg + 2.016}] 0 $pitch $fl
 
 # core clock and decision port at the foot of the channel between lanes 1 and 2
 # the decision pins take every second M7 track on both sides of the clock, so
-# that the row stays inside the channel and clear of the lanes' obstructions
+# that the row stays inside the channel and clear of the lanes' obstructions.
+# One pitch is left free on each side of the clock pin, because its wire keeps
+# double spacing and the nearest pins, once snapped to a track, broke M7
+# spacing against it
 set foot [expr {2 * $lane_width + 1.5 * $channel}]
 set decision [pins_matching dec_*]
 set half [expr {[llength $decision] / 2}]
 set dec_pitch 0.128
 place_pin -pin_name core_clk -layer M7 -location "$foot 0.192" -pin_size {0.096 0.384}
-place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - $half * $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
-place_row [lrange $decision $half end] M7 [expr {$foot + $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
+place_row [lrange $decision 0 [expr {$half - 1}]] M7 [expr {$foot - ($half + 1) * $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
+place_row [lrange $decision $half end] M7 [expr {$foot + 2 * $dec_pitch}] 0.192 $dec_pitch 0 {0.032 0.384}
 
 # input stream, then scan and resets, down the west edge of the top region
 set west_pitch 0.48
