@@ -3,32 +3,32 @@ dq_engine,bench_ctu_cycles,6436
 dq_engine,bench_decision_latency,18
 dq_engine,bench_stream_ctu_cycles,6525
 dq_engine,bench_unit_cycles,258.26
-dq_engine,cell_area_um2,4435.08
+dq_engine,cell_area_um2,4325.62
 dq_engine,core_area_um2,222396
 dq_engine,die_area_um2,223508
-dq_engine,excepted_endpoints,340
-dq_engine,exceptions,10
-dq_engine,hold_slack_ns,-0.093506
+dq_engine,excepted_endpoints,380
+dq_engine,exceptions,12
+dq_engine,hold_slack_ns,-0.071715
 dq_engine,max_delays_ns,2.916
 dq_engine,period_ns,1.25
-dq_engine,power_mw,180.356
-dq_engine,setup_slack_ns,-0.716393
-dq_engine,synth_cells,23723
-dq_engine,timed_endpoints,18556
-dq_engine,wire_length_um,368106
+dq_engine,power_mw,181.587
+dq_engine,setup_slack_ns,-0.095193
+dq_engine,synth_cells,23751
+dq_engine,timed_endpoints,18584
+dq_engine,wire_length_um,370898
 dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525
 dq_lane,bench_unit_cycles,258.26
-dq_lane,cell_area_um2,11730.4
+dq_lane,cell_area_um2,11740.7
 dq_lane,core_area_um2,23713.8
 dq_lane,die_area_um2,24015.7
 dq_lane,excepted_endpoints,8
 dq_lane,exceptions,4
-dq_lane,hold_slack_ns,0.006015
+dq_lane,hold_slack_ns,0.005885
 dq_lane,period_ns,1.25
-dq_lane,power_mw,38.1168
-dq_lane,setup_slack_ns,-0.120121
+dq_lane,power_mw,38.117
+dq_lane,setup_slack_ns,-0.11656
 dq_lane,synth_cells,73707
 dq_lane,timed_endpoints,39610
-dq_lane,wire_length_um,491114
+dq_lane,wire_length_um,491069
