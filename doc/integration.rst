@@ -1,16 +1,16 @@
 Integration notes
 =================
 
-``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The figures below are read from the routed databases of run engine-r2 (commit 4a78bba) for the top and run lane-r2 (commit 6cf4996) for the lane, and each table names its run. The tables are updated whenever the layout is rebuilt. The block is not signed off, and its open items are listed at the end of these notes.
+``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The figures below are read from the release build of commit 9be0e75, run release 1.0, which routed the lane and then the top from a clean checkout. Each table names its run, and the text says where a figure could not be read from release 1.0. The block is not signed off, and its open items are listed at the end of these notes.
 
 Outline
 -------
 
 .. image:: ../runs/dq_engine_units.png
 
-The picture shows engine-r2 with one colour for each lane and one for each unit of the top. The SRAMs and lanes are outlined, and the top's clock trunks are drawn over the cells.
+The picture shows release 1.0 with one colour for each lane and one for each unit of the top. The SRAMs and lanes are outlined, and the top's clock trunks are drawn over the cells.
 
-.. list-table:: Outline, run engine-r2
+.. list-table:: Outline, run release 1.0
    :header-rows: 1
    :widths: 25 75
 
@@ -31,18 +31,18 @@ The picture shows engine-r2 with one colour for each lane and one for each unit 
    * - top region
      - the northwest quarter (x up to 334.296, y from 167.148 um)
    * - top SRAMs
-     - context store at (24.000, 289.776) and (48.720, 289.776), level queue at (290.316, 169.152) and (315.036, 169.152), lower left corners, 16.72 by 42.0 um each
+     - context store at (24.000, 289.776) and (48.720, 289.776), level queue at (290.316, 169.152) and (315.036, 169.152), lower left corners, 16.72 by 42.0 um each. The western SRAM of each pair is mirrored (FN), so the pins of a pair face the 8.0 um channel between them
    * - core margin
-     - 0.540 um (two rows) inside the outline
+     - 0.540 um (two rows) on the west and south edges, and up to 0.576 um on the others, where the rows end on whole sites and rows
 
 A LEF macro is a rectangle, so the engine's abstract gives the bounding box as its SIZE. Chip integration must take the notch from the L outline of the DEF and place the entropy coder's macro in it.
 
 Pins
 ----
 
-Every signal pin sits on the edge of the outline with its shape reaching the boundary. Buses are placed in index order, and each group keeps one pitch.
+Every signal pin sits on the edge of the outline with its shape reaching the boundary. Each pin is centred on a routing track of its layer and is 0.384 um deep. The data pins are one minimum width wide (0.024 um on M4 and M5, 0.032 um on M7), and the two clock pins are three minimum widths wide (0.072 um on M5, 0.096 um on M7). Buses are placed in index order, and each group keeps one pitch.
 
-.. list-table:: Signal pins, run engine-r2
+.. list-table:: Signal pins, run release 1.0
    :header-rows: 1
    :widths: 22 13 7 30 10 18
 
@@ -55,49 +55,49 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
    * - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``in_data[79]``
      - west
      - M4
-     - y = 330.296 down to 291.416, 0.48 pitch
+     - y = 330.300 down to 291.420, 0.48 pitch
      - core
      - 500 in, ``in_ready`` 680 out
    * - ``core_rst_n``, ``ent_rst_n``
      - west
      - M4
-     - y = 286.936 and 286.456
+     - y = 286.956 and 286.476
      - none
      - asynchronous
    * - ``scan_en``, ``scan_in[0]`` to ``scan_in[19]``, ``scan_out[0]`` to ``scan_out[19]``
      - west
      - M4
-     - y = 285.976 down to 266.776, 0.48 pitch
+     - y = 285.996 down to 266.796, 0.48 pitch
      - core, chain 19 ent
      - 500 in, 680 out
    * - ``dec_data[0]`` to ``dec_data[19]``
      - south
      - M7
-     - x = 331.736 to 334.168, 0.128 pitch
+     - x = 331.728 to 334.160, 0.128 pitch
      - core
      - 680 out
    * - ``core_clk``
      - south
      - M7
-     - x = 334.296
+     - x = 334.288
      - core
      -
    * - ``dec_data[20]`` to ``dec_data[39]``, ``dec_valid``
      - south
      - M7
-     - x = 334.424 to 336.984, 0.128 pitch
+     - x = 334.416 to 336.976, 0.128 pitch
      - core
      - 680 out
    * - ``ent_clk``
      - notch south
      - M5
-     - x = 335.304
+     - x = 335.292
      - ent
      -
    * - even ``lvl_data`` bits 0 to 70, then ``lvl_ready``
      - notch south
      - M5
-     - x = 336.312 to 363.960, 0.768 pitch
+     - x = 336.300 to 363.948, 0.768 pitch
      - ent
      - 750 out, ``lvl_ready`` 500 in
    * - odd ``lvl_data`` bits 1 to 71, then ``lvl_valid``
@@ -107,18 +107,22 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
      - ent
      - 750 out
 
-The positions are pin centres. The block has 242 signal pins. The minimum external delay is 0 ps on all synchronous pins. External delays count from the mean clock arrival at the block's port registers, so the block's own insertion delay is not part of them. The constraints assume a BUFx2_ASAP7_75t_R driving each input and a 5 fF load on each output. In engine-r2 the pin shapes are two minimum widths wide (0.048 um on M4 and M5, 0.064 um on M7), which the DRC deck rejects. The floorplan script now draws them at one or three minimum widths, and the next build of the top carries that change.
+The positions are pin centres. The block has 242 signal pins. The minimum external delay is 0 ps on all synchronous pins. External delays count from the mean clock arrival at the block's port registers, so the block's own insertion delay is not part of them. The constraints assume a BUFx2_ASAP7_75t_R driving each input and a 5 fF load on each output. The setup of the scan ports is checked in shift mode only, because no functional path starts at ``scan_in`` or ends at ``scan_out``.
 
 The decision pins stand at the foot of the channel between ``u_lane1`` and ``u_lane2``, on both sides of ``core_clk``, because mode decision sits across the die. The level pins are placed within 30 um of the inner corner of the L, on the two edges that face the entropy coder.
 
 Clocks
 ------
 
-``core_clk`` enters on M7 at the middle of the south edge, at the foot of the 8.016 um channel between ``u_lane1`` and ``u_lane2``. The chip's clock reaches it from the south, since the chip can route over neither the L nor the notch. A BUFx16f port buffer stands at the pin, and the top's trunk runs north through the channel to the top channel, where it feeds the four lane clock pins and the tree of the top's registers. ``ent_clk`` enters on M5 on the notch's south edge, 1.008 um east of the inner corner, and the entropy coder in the notch must supply it. It has a BUFx16f port buffer as well and clocks only the entropy domain, which is the read side of the level FIFO and the level stream. The two clocks are asynchronous.
+``core_clk`` enters on M7 at the middle of the south edge, at the foot of the 8.016 um channel between ``u_lane1`` and ``u_lane2``. The chip's clock reaches it from the south, since the chip can route over neither the L nor the notch. ``ent_clk`` enters on M5 on the notch's south edge, 0.996 um east of the inner corner, and the entropy coder in the notch must supply it. It clocks only the entropy domain, which is the read side of the level FIFO and the level stream. The two clocks are asynchronous.
+
+The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_clk`` pin, one BUFx16f repeater halfway up the channel and a hub buffer at the channel's north end in the top channel. From the hub an arm of two BUFx16f runs west and another runs east along the top channel, and each arm end drives a BUFx8 tap beside the clock pin of each of its two lanes. Each lane pin is therefore six cells below the port. The top's own registers and SRAMs hang from the first buffer of the west arm through two trees of their own, one for the registers and SRAMs and one for the 52 clock gate cells. Each is a middle buffer and levels of halves down to its taps, with a leaf level from the tree builder below, and it puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port.
+
+Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid, and 78 BUFx16f taps drive 667 ICGx4 gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers). Every register and SRAM of the lane is exactly seven cells below the lane pin.
 
 Insertion is measured flat from each clock port to the clock pins of all registers and SRAMs, through the lanes. The limits are 595 ps of insertion, 100 ps of skew and 60 ps of slew at any clock pin.
 
-.. list-table:: Flat clock insertion, run engine-r2 with lane-r2
+.. list-table:: Flat clock insertion, run release 1.0
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -130,75 +134,79 @@ Insertion is measured flat from each clock port to the clock pins of all registe
      - ``ent_clk`` earliest (ps)
      - ``ent_clk`` skew (ps)
    * - SS
-     - 923.3
-     - 672.7
-     - 250.6
-     - 115.8
-     - 102.8
-     - 13.0
+     - 455.9
+     - 326.8
+     - 129.1
+     - 114.3
+     - 102.2
+     - 12.1
    * - TT
-     - 727.9
-     - 529.6
-     - 198.3
-     - 90.3
+     - 364.8
+     - 257.6
+     - 107.2
+     - 89.4
      - 78.5
-     - 11.8
+     - 10.9
    * - FF
-     - 627.6
-     - 453.7
-     - 173.9
+     - 321.3
+     - 221.4
+     - 99.9
      - 76.9
-     - 65.5
-     - 11.4
+     - 66.0
+     - 10.9
 
-The lane's tree takes 226 to 389 ps at SS and 148 to 246 ps at FF from its clock pin, as its Liberty view states. The top's tree reaches the lane clock pins at about 470 to 500 ps at SS and then delays the top's registers to match the lanes, which puts the latest sinks near 923 ps. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
+The figures come from the project's flat clock check, which times the engine with every lane linked to its own netlist and parasitics and walks the trees at each corner in both modes. The two modes give the same figures. The latest ``core_clk`` sinks are lane registers and the earliest is a register of the top (``u_lane_pipe/cost_stage0[107]_reg``).
 
-Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and M6 in the lanes, with lower layers only at pin access (segments of at most 2 um). The table gives the clock wire of the present layout by layer, from the clock wire report that comes with the hand-off views.
+The lane's tree takes 165.5 to 213.8 ps at SS and 116.4 to 150.7 ps at FF from its clock pin, as its Liberty view of release 1.0 states. At SS the lane registers sit at 404.5 to 455.9 ps flat and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew is set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
 
-.. list-table:: Clock wire by layer (um)
+Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and M6 in the lanes, with lower layers only at pin access (segments of at most 2 um). The table gives the clock wire by layer from the project's clock wire report, which also comes with the hand-off views.
+
+.. list-table:: Clock wire by layer (um), run release 1.0
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Layer
-     - top trunk, engine-r2
-     - top leaf, engine-r2
-     - lane trunk, lane-r2
-     - lane leaf, lane-r2
+     - top trunk
+     - top leaf
+     - lane trunk
+     - lane leaf
    * - M2
-     - 220.4
-     - 5,027.6
-     - 144.0
-     - 6,899.0
+     - 129.4
+     - 3,785.7
+     - 18.2
+     - 7,640.5
    * - M3
-     - 167.2
-     - 3,710.7
-     - 272.0
-     - 8,756.6
+     - 177.0
+     - 4,243.3
+     - 150.1
+     - 7,424.9
    * - M4
-     - 287.8
-     - 1,200.9
-     - 483.3
-     - 1,322.1
+     - 140.5
+     - 444.1
+     - 230.3
+     - 2,058.6
    * - M5
-     - 322.7
-     - 118.3
-     - 3,614.5
-     - 164.4
+     - 147.3
+     - 93.9
+     - 2,875.5
+     - 43.5
    * - M6
-     - 3,863.7
-     - 46.2
-     - 3,449.4
-     - 27.3
+     - 3,778.6
+     - 3.8
+     - 1,282.5
+     - 7.7
    * - M7
-     - 2,242.1
+     - 2,817.9
      - 0.0
      -
      -
    * - total
-     - 7,103.8
-     - 10,103.6
-     - 7,963.2
-     - 17,169.4
+     - 7,190.7
+     - 8,570.9
+     - 4,556.7
+     - 17,175.2
+
+The top has 263 trunk and 461 leaf clock nets, and the lane 103 and 687. At both levels some trunk segments longer than 2 um still run below the trunk layers, and they are listed under Open items.
 
 Resets
 ------
@@ -225,9 +233,9 @@ Both resets are active low and asynchronous at the pins, so the chip may drive t
 Scan
 ----
 
-The block has 20 full-scan chains, each within one clock domain. In shift mode the tester holds ``scan_en`` at 1 and drives both clock ports at 10 ns (100 MHz). In functional mode ``scan_en`` must be held at 0. Each lane chain ends in a top register (``scan_end_N_reg``) placed 1 um east of its ``scan_out`` pin.
+The block has 20 full-scan chains, each within one clock domain. In shift mode the tester holds ``scan_en`` at 1 and drives both clock ports at 10 ns (100 MHz). It must change ``scan_en`` and ``scan_in`` at most once in each 10 ns shift cycle and only while both clocks are low, because the constraints time the scan ports over exactly that cycle. In functional mode ``scan_en`` must be held at 0. Each lane chain ends in a top register (``scan_end_N_reg``) placed 1 um east of its ``scan_out`` pin.
 
-.. list-table:: Scan chains, run engine-r2 with lane-r2
+.. list-table:: Scan chains, run release 1.0
    :header-rows: 1
    :widths: 24 12 34 14 16
 
@@ -236,15 +244,15 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
      - Path
      - Flip-flops
      - ``scan_out`` polarity
-   * - 0, 4, 8, 12
+   * - 0, 1, 4, 5, 8, 9, 12, 13
      - ``core_clk``
-     - lane chain 0 of ``u_lane0`` to ``u_lane3``, then the end register
-     - 2,316
+     - lane chains 0 and 1 of ``u_lane0`` to ``u_lane3``, then the end register
+     - 2,348
      - true
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 2, 3, 6, 7, 10, 11, 14, 15
      - ``core_clk``
-     - lane chains 1 to 3, then the end register
-     - 2,315
+     - lane chains 2 and 3, then the end register
+     - 2,347
      - inverted
    * - 16, 17
      - ``core_clk``
@@ -262,14 +270,14 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
      - 102
      - true
 
-The chains hold 41,119 scan flip-flops. The longest chain takes 2,316 shift cycles, which is 23.2 us at 100 MHz. The chains were shifted in a gate-level simulation of the final netlists of engine-r2 and lane-r2, and all 20 passed.
+The chains hold 41,635 scan flip-flops. The longest chain takes 2,348 shift cycles, which is 23.5 us at 100 MHz. The lengths and polarities are traced in the final netlists of release 1.0 by the netlist reader of the project's scan shift simulation. That simulation shifted the four chains of the lane's netlist at the traced lengths and polarities and passed. Its run on the engine had not finished when these notes were written, so the block's 20 chains have not yet been shifted on this build.
 
 Power
 -----
 
-The block's supply pins are its M9 straps. The top carries an M8 and M9 mesh over the whole L, joined through M7 straps to the lanes' M6 pins and to the lower grid of the top region. The lanes have M1 and M2 rails and M5 and M6 straps, and the SRAMs' M4 supply bars are joined to the M5 straps above them. The specification, section Power grid, gives every strap and derives the drop.
+The block is supplied through its M9 straps. The top carries an M8 and M9 mesh over the whole L, joined through M7 straps to the lanes' M6 pins and to the lower grid of the top region. The lanes have M1 and M2 rails and M5 and M6 straps, and the SRAMs' M4 supply bars are joined to the M5 straps above them. The specification, section Power grid, gives every strap and derives the drop.
 
-.. list-table:: Supply pins
+.. list-table:: Supply pins, run release 1.0
    :header-rows: 1
    :widths: 10 10 80
 
@@ -282,8 +290,11 @@ The block's supply pins are its M9 straps. The top carries an M8 and M9 mesh ove
    * - ``VSS``
      - M9
      - 95 straps 2.0 um wide at a 7.0 um pitch, centres at x = 8.34 + 7k um
+   * - ``VDD``, ``VSS``
+     - M7
+     - 60 shapes each, 0.544 by 0.032 um, on the south edge at the ends of the M7 pairs over the lanes
 
-West of x = 334.296 um the straps run from y = 0.53 to 333.73 um, and east of it they end at y = 166.15 um below the notch. The strap that crosses the inner corner (VDD, x = 333.84 um) ends at y = 166.84 um.
+West of x = 334.296 um the M9 straps run from y = 0.531 to 333.729 um, and east of it they end at y = 166.148 um below the notch. The strap that crosses the inner corner (VDD, x = 333.84 um) ends at y = 166.824 um. The M7 shapes are where the straps over the lanes meet the outline, and the database marks them as pins of their nets. The drop figures below assume that the supply enters at the M9 straps only.
 
 Bump grid
 ~~~~~~~~~
@@ -293,34 +304,30 @@ The static drop is computed for an assumed bump grid, which chip integration mus
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the 38.1 mW of the lane's workload run, which gives 180.4 mW for the engine.
+The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the 38.1 mW of the lane's workload run, which gives 181.6 mW for the engine in the sign-off's power check of release 1.0.
 
-.. list-table:: Static drop per rail
+.. list-table:: Static drop per rail, run release 1.0
    :header-rows: 1
-   :widths: 24 16 22 22 16
+   :widths: 34 18 24 24
 
    * - Level
      - Budget
      - VDD
      - VSS
-     - Run
    * - inside a lane, from its M6 pins
      - 0.5 % (3.5 mV)
-     - 0.307 % (2.15 mV)
-     - 0.291 % (2.04 mV)
-     - lane-r2
+     - 0.330 % (2.31 mV)
+     - 0.356 % (2.49 mV)
    * - top grid, from the bumps to the lane pins and the top's cells
      - 1.5 % (10.5 mV)
-     - 0.82 % (5.74 mV)
+     - 0.87 % (6.08 mV)
      - 0.78 % (5.44 mV)
-     - engine-r2 with the new grid
    * - total
      - 2.0 % (14.0 mV)
-     - 1.13 %
-     - 1.07 %
-     -
+     - 1.20 % (8.39 mV)
+     - 1.13 % (7.93 mV)
 
-The top-grid figures come from the sign-off's static drop check on the routed top of run engine-r2 with its supply wiring replaced by the current grid. The engine has not yet been rebuilt with this grid, and the figures are to be read again on that build. The top's worst points are the level SRAM ``u_level_buffer/u_lvl1`` (VDD) and ``u_lane3`` (VSS). The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
+The figures come from the sign-off's static drop check of each level on the routed databases of release 1.0, fed at all 131 VDD and 145 VSS bumps at the top and at the lane's M6 pins inside the lane. The total adds the worst point of each level, although the two do not coincide. The top's worst points are a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS). At the top the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
 
 Layers over the block
 ---------------------
@@ -330,9 +337,9 @@ The lanes route signals on M1 to M6, and the top routes signals on M1 to M7. M8 
 Lane abstract
 -------------
 
-The top is built on the lane's abstract and timing views, written from the routed lane of run lane-r2. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
+The top is built on the lane's abstract and timing views, written from the routed lane of run release 1.0. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
 
-.. list-table:: Lane abstract, run lane-r2
+.. list-table:: Lane abstract, run release 1.0
    :header-rows: 1
    :widths: 25 75
 
@@ -341,19 +348,19 @@ The top is built on the lane's abstract and timing views, written from the route
    * - macro
      - ``dq_lane``, CLASS BLOCK, 161.136 by 149.040 um
    * - signal pins
-     - 285 on M5 along the north edge, each 0.024 um wide and 0.084 um deep, at a 0.192 um pitch
+     - 285 on M5 along the north edge, all 0.024 um wide and at a 0.192 um pitch within each group, and 0.084 um deep except ``core_clk``, which is 0.384 um deep
    * - pin groups, west to east
-     - ``rate_`` at x = 31.632 to 45.096, ``cfg_`` at 62.544 to 73.704, ``coef_`` at 73.872 to 77.352, ``core_clk`` at 80.556, ``core_rst_n`` at 83.868, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.048 to 85.608, ``trace_`` at 101.328 to 119.784, ``cost_`` at 141.840 to 147.048
+     - centres of ``rate_`` at x = 31.644 to 45.084, ``cfg_`` at 62.556 to 73.692, ``coef_`` at 73.884 to 77.340, ``core_clk`` at 80.556, ``core_rst_n`` at 83.868, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.060 to 85.596, ``trace_`` at 101.340 to 119.772, ``cost_`` at 141.852 to 147.036
    * - supply pins
-     - ``VDD`` and ``VSS`` on M6, 28 straps each across the whole width
+     - ``VDD`` and ``VSS`` on M6, 28 straps each, 0.288 um wide at a 5.4 um pitch, from x = 0.432 to 160.704 um
    * - obstructions
-     - M1 to M6 over the whole lane
+     - M1 to M6 and the threshold-voltage layers over x = 0.432 to 160.704 um and y = 0.175 um to the north edge
    * - timing views
      - ``dq_lane_SS``, ``dq_lane_TT`` and ``dq_lane_FF``, written with propagated clocks and without derates, which the top applies to the lane's arcs
    * - port budget
      - 625 ps of external delay on each input and output, half of the period, counted from the lane's mean clock arrival
 
-The abstract's clock pin is trimmed to the signal pins' size at its centre, because the top's router finds no access point on the wider pin under the lane's obstruction. The lane's layout keeps the full 0.048 um pin, and the DRC deck marks the top's wire where it meets that pin (M5.AUX.3).
+The abstract's pins have the same shapes as the pins of the lane's layout, the clock pin included.
 
 Typical-only SRAM model
 -----------------------
@@ -367,58 +374,78 @@ The SRAM ``fakeram_256x64`` has one typical Liberty view and no layout. All corn
    * - Figure
      - Dependence
    * - lane setup and hold slack at every corner
-     - the worst setup path starts at the survivor SRAM's read into ``trace_levels``, and the hold repair buffered the SRAM inputs against the typical hold arcs
+     - the paths into and out of the survivor and coefficient SRAMs, and the hold repair wherever it buffered an SRAM input against the typical hold arcs
    * - top setup and hold slack, flat timing across the hierarchy
      - the paths through the context store and level queue SRAMs, and all lane paths
    * - lane Liberty views and the engine's Liberty views
      - written from levels timed with the typical SRAM arcs, their clock latencies included
    * - clock insertion, skew and slew
-     - the SRAM clock pins' capacitance, and the tree balanced to the SRAMs' clock arrival
+     - the SRAM clock pins' capacitance, which loads the SRAMs' own clock buffers in the lane and the leaves of the top's tree
    * - power and static drop
-     - each SRAM is taken at 3 mW and not from the view
+     - each SRAM is taken at its Liberty power plus 3 mW
    * - the GDS
      - the SRAM cells are empty, so DRC and LVS saw no SRAM layout
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases into build/handoff/. None of them is kept in the repository.
+``make handoff`` builds the views from the final databases into build/handoff/ and writes build/handoff/manifest.txt, which lists every file with its size and the result of each check that reads it. The target fails when a check fails. None of the views is kept in the repository. The sizes below are those of the manifest written from release 1.0, in which every check passed.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views, run release 1.0
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 22 30 24 24
 
    * - View
-     - Levels
-     - Variants
+     - Files
+     - ``dq_lane``
+     - ``dq_engine``
    * - GDS
-     - ``dq_lane``, ``dq_engine``
-     - the engine's GDS holds the lane's layout, and the SRAM cells are empty
+     - NAME.gds
+     - 123.7 MB
+     - 196.9 MB
    * - LEF abstract
-     - ``dq_lane``, ``dq_engine``
-     - one each
+     - NAME.lef
+     - 48.9 kB
+     - 55.8 kB
+   * - pin report of the abstract
+     - NAME.pins.rpt
+     - 116 B
+     - 319 B
    * - Liberty timing model
-     - ``dq_lane``, ``dq_engine``
-     - SS, TT and FF
-   * - Verilog netlist
-     - ``dq_lane``, ``dq_engine``
-     - with power and physical cells, and without them
+     - NAME_SS.lib, NAME_TT.lib, NAME_FF.lib
+     - 225.8, 225.5 and 225.4 kB
+     - 205.6, 205.3 and 205.3 kB
    * - SPEF
-     - ``dq_lane``, ``dq_engine``
-     - SS, TT and FF
+     - NAME_SS.spef, NAME_TT.spef, NAME_FF.spef
+     - 147.9 MB each
+     - 57.0 MB each
+   * - Verilog netlist
+     - NAME.v
+     - 15.0 MB
+     - 5.6 MB
+   * - Verilog netlist with power and physical cells
+     - NAME.pg.v
+     - 24.7 MB
+     - 22.3 MB
    * - SDC
-     - ``dq_lane``, ``dq_engine``
-     - ``func`` and ``shift``, each standing alone with its figures written out
+     - NAME.func.sdc, NAME.shift.sdc
+     - 123.0 and 118.7 kB
+     - 104.5 and 101.6 kB
    * - clock wire report
-     - ``dq_lane``, ``dq_engine``
-     - clock wire length by layer, trunk and leaf nets apart
+     - NAME.clock_wires.rpt
+     - 1.2 kB
+     - 1.6 kB
+
+NAME stands for ``dq_lane`` or ``dq_engine``. The engine's GDS holds the lane's layout, and the SRAM cells are empty in both. Each SDC stands alone with its figures written out. The three SPEF files of a level hold the same values, because the platform has one set of extraction rules. The clock wire reports are written for information and are not judged by the manifest. The engine's abstract gives the M8 straps as supply pin shapes as well as the M7 and M9 shapes of the database, and its obstructions cover the L only, as two rectangles, so the notch is free in the abstract too. The lane's abstract in the hand-off carries the same pins as the one in build/lane, with its obstructions extended to the whole outline.
 
 Open items
 ----------
 
-The items below are open on engine-r2 and lane-r2. Each stands in the sign-off pending list with its figure.
+Sign-off gives ``dq_engine`` FAIL and ``dq_lane`` OPEN on release 1.0. The items below are open on that build, with its figures. Most of them stand in the sign-off pending list. The top's hold misses, the two routing violations at the ``core_clk`` pin and the unlisted crossings are new in release 1.0 and are not yet in that list. The list also still holds a row for the engine's DRC deck, although the deck found no error beyond those of a stock block on this build. These make the engine's verdict FAIL rather than OPEN.
 
-.. list-table:: Open items
+Both levels pass the bench, coverage, mutants, gate simulation, equivalence, placement, macro, grid, power, static drop, DRC and LVS checks of sign-off. The DRC deck ran on 51 of the lane's 255 windows and on 456 of the engine's 2,278 windows. The own clock check of the lane alone was not run on release 1.0. In the engine's flat check no lane clock pin is over 60 ps (the worst is 59.4 ps at SS), and the lane's own sign-off clock check passes with 42.8 ps.
+
+.. list-table:: Open items, run release 1.0
    :header-rows: 1
    :widths: 20 10 50 20
 
@@ -428,65 +455,57 @@ The items below are open on engine-r2 and lane-r2. Each stands in the sign-off p
      - Limit
    * - setup slack
      - lane
-     - -136 ps at SS on 3,132 endpoints, worst from the survivor SRAM read into ``trace_levels``, and -28 ps to ``scan_out[0]``
+     - -116.6 ps at SS on 3,139 of 19,697 endpoints, inside the add-compare-select loop (``u_acs/select_q[24]_reg`` to ``u_context/column_border_q[110]_reg``)
      - 0
-   * - hold slack
-     - lane
-     - -79 ps at SS and -77 ps at FF, on scan hops between gated trees
-     - 0
-   * - clock skew and port skew
-     - lane
-     - 139.6 ps at SS over 9,261 sinks, and 67 ps on two rate-table port registers
-     - 100 ps, 62.5 ps
-   * - clock slew
-     - lane
-     - 110 ps at the clock port, the root buffer and the coefficient SRAMs' clock pins
-     - 60 ps
    * - data slew
      - lane
-     - 125 pins over the limit at SS, worst 326 ps
+     - 126 pins over the limit at SS (40 at TT, 28 at FF), worst 377.5 ps at ``u_rate/_27314_/A``
      - 90 ps
    * - trunk layers
      - lane
-     - 59 trunk segments below M5 longer than 2 um, worst 38.8 um on M4
+     - 17 trunk segments below M5 longer than 2 um, worst 4.39 um on M4 (``core_clk_tap_1_1_5_net``)
      - pin access only
    * - setup slack
      - top
-     - -488 ps at SS from ``scan_in[12]`` into ``u_lane3`` (the scan ports timed in functional mode), and -716 ps to ``scan_out[16]``
+     - -95.2 ps at SS in functional mode from ``u_lane3/scan_out[0]`` to ``scan_end_12_reg/SI``, 14 of 9,162 endpoints
      - 0
    * - hold slack
      - top
-     - -94 ps at FF on scan hops
+     - -50.2 ps at SS, -65.0 ps at TT and -71.7 ps at FF, on scan hops inside ``u_unit_queue`` (``info_field[287]_reg`` to ``info_field[284]_reg``), 5 to 16 endpoints in each mode
      - 0
    * - flat timing
      - engine
-     - setup -819.7 ps at SS, hold -93.5 ps at FF
+     - setup -116.6 ps at SS in functional mode, inside the lanes' loop, and -97.6 ps from ``u_lane3``'s chain end to ``scan_end_12_reg``; hold -50.2 ps at SS, -65.0 ps at TT and -71.7 ps at FF
      - 0
-   * - clock insertion and skew
+   * - clock skew
      - engine
-     - 923.3 ps and 250.6 ps at SS from ``core_clk``
-     - 595 ps, 100 ps
+     - 129.1 ps at SS and 107.2 ps at TT from ``core_clk`` (99.9 ps at FF)
+     - 100 ps
    * - clock slew
      - engine
-     - 190 clock pins over the limit at SS, worst 143.3 ps at the input of ``u_lane0``'s root buffer
+     - 34 clock pins over the limit at SS (31 register clock pins and 3 buffer inputs of the rate builder's tree) and 28 at TT and FF, worst 110.7 ps at ``u_unit_queue/info_field[297]_reg/CLK``
      - 60 ps
    * - data slew
      - top
-     - 148 pins over the limit at SS, worst 121 ps on the net into ``u_lane0/core_clk``
+     - 68 pins over the limit at SS (14 at TT and FF), worst 110.7 ps at the same register clock pins
      - 90 ps
    * - trunk layers
      - top
-     - 58 trunk segments below M6 longer than 2 um, worst 96.7 um on M4
+     - 23 trunk segments below M6 longer than 2 um, worst 6.92 um on M4 (``clknet_0_core_clk_registers_0_0_1_0_1_net``)
      - pin access only
-   * - static drop
+   * - routing
      - top
-     - 2.77 % on VDD and 2.57 % on VSS
-     - 1.5 %
-   * - DRC deck
+     - 2 M7 spacing violations between the ``core_clk`` pin and ``dec_data[19]`` and ``dec_data[20]``, because the 0.096 um clock pin needs 0.072 um of spacing and its neighbours stand 0.064 um away
+     - 0
+   * - clock crossings
      - top
-     - M4.W.3 (276), M5.W.3 (76) and M7.W.3 (84) on the top's pins, M5.AUX.3 (6) at the lane clock pins
-     - no class beyond a stock block's
+     - 16 paths from ``scan_in`` ports to the lanes' ``scan_in`` pins reported in functional mode as crossings with no entry
+     - 0
    * - RTL check
      - top
-     - ``dec_data[26]`` and 302 registers reported as differing, while equivalence and gate simulation pass on the same netlist
+     - 277 of 3,400 registers reported as differing and 694 RTL registers without a partner, because the synthesis of commit 9be0e75 flattens unpacked arrays (``u_unit_queue.info_field[63][8]``). Equivalence and gate simulation pass on the same netlist
      - pass
+   * - lane verdict
+     - engine
+     - the lane's own sign-off run is OPEN
+     - PASS

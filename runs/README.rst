@@ -41,6 +41,8 @@ lane-t8    dq_lane    clock tree trial       -0.527    n/a       n/a        n/a 
 lane-t10   dq_lane    clock tree trial       -0.511    n/a       n/a        n/a       n/a  lane-r3 placement, ICGx5, 16 a copy   lane-clock-2.rst
 engine-t2  dq_engine  clock tree trial       n/a       n/a       n/a        n/a       n/a  engine-r3 placement, scaled target    engine-clock-2.rst
 lane-e1    dq_lane    ECO, route stopped     -0.114    n/a       +0.006     n/a       n/a  lane-r3, 199 resized, 105 buffers     lane-eco-1.rst
+rel1-lane  dq_lane    GDS, sign-off          -0.117    -240.5    +0.006     0         0    24,016 um2 die, 88,327 placed cells   release-1.0.rst
+rel1-eng   dq_engine  GDS, sign-off          -0.095    -0.293    -0.072     0         2    668.6 x 334.3 um L, 32,938 top cells  release-1.0.rst
 =========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
 
 Runs lane-c1 and later are timed with propagated clocks, the routed ones with extracted parasitics; their DRC column gives the router's own count, and sign-off's rule check and deck counts are in the records. The engine's figures in the flow's own mode include the path from ``scan_en`` into the entropy domain, which sign-off's modes do not time. Run lane-p1r is lane-p1's global placement timed again with the flow constraints that followed from it. Run lane-p2 is the lane sized with the placement growth allowance, with the figures read before setup repair (3,022 failing endpoints). Run lane-p4 was stopped during setup repair, and its figures are those at the stop. Runs lane-p3 and lane-p5 place the same netlist, lane-p5 with electrical repair that sees the wire load. The hold column is read before any hold repair. For the placed runs, the overflow column comes from the global-route trial of the engine. The early sign-off runs of both levels are described in early-signoff.rst, and the checks shown to fail on a bad input in flow-checks.rst.

@@ -3,57 +3,68 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine by lane and top unit, run engine-r3](runs/dq_engine_units.png)
+![routed engine of release 1.0, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_units.png)
 
-The design is not signed off, and release 1.0 has not been made. Both levels were rebuilt from synthesis to GDS in this state (runs lane-r3 and engine-r3). `signoff run --record` ran in full on the lane, and the top's timing, clock, electrical and IR checks ran on engine-r3. The lane is SIGNOFF OPEN on setup in its add-compare-select loop and on slew, and the top is OPEN on setup, clock slew and data slew in the checks that ran (slack, clocks, electrical and IR, where IR now passes), with the full run not yet repeated on engine-r3. Every miss is listed in signoff/pending with its figure, and the open items are listed below.
+Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. The lane is SIGNOFF OPEN in its recorded run and SIGNOFF FAIL under the release bars, on setup in its add-compare-select loop and on data slew. The engine is SIGNOFF FAIL, on hold and clock slew behind one leaf of its clock tree, setup, two routing faults beside its clock pin, unlisted scan-input crossings and the rtl check's register names. Every figure in the table below comes from that build unless its row says otherwise. The commits after 9be0e75 fix causes found on it (the crossings entry, the clock pin's spacing, the synthesis names, the top's clock branch target, the lane's clock gate drive, the chain-end exception) and add a post-route ECO stage, and they are first measured on the next build.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 2203121 (the registered FIFO clear request). From there on, an RTL change needs a reason from a report, a review or a failing test, stated in its commit message: the decision register drives the unit queue (72d2adb, from the rtl check) and the traceback registers its SRAM word before the walk (a234b8e, from the lane's worst setup path). CI judges coverage from the freeze on.
 
-The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk, and 9,968 of 32,537 of the top's cells are placed in it on engine-r3.
-
 Targets and results
 -------------------
 
-Figures come from the named run at the named commit. Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run` in full on the routed level. The SRAM has a typical view only, so every figure that depends on it is an estimate. Run lane-r3 was built from the lane's files of commit bb8b5d2 and routed before the electrical repair on the global routes (a2af05f); run engine-r3 was built from the files of commit 7c799fb on lane-r3's views.
+Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record` on release 1.0 (commit 9be0e75), and own checks from the same build. The SRAM has a typical view only, so every figure that depends on it is an estimate.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | Release 1.0 | Source |
+| --- | --- | --- | --- |
+| throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | bench `workload` |
+| decision latency | 20 core cycles | 18 | bench |
+| 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | bench `mixed` |
+| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | sign-off |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | sign-off |
+| lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | sign-off |
+| lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | sign-off |
+| lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | sign-off |
+| lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | sign-off |
+| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | own flat clock check |
+| lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | own wire check |
+| lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | sign-off |
+| lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | sign-off |
+| lane power, workload | | 38.1 mW | sign-off |
+| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | runs/release-1.0.rst |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | sign-off |
+| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | sign-off |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | own wire check |
+| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | sign-off |
+| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | sign-off |
+| engine power | | 181.6 mW | sign-off |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | runs/release-1.0.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | own scan check |
+| scan-port netlist check | pass | passes at both levels | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | own check |
+| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | own channel check |
+| lane utilization, cells over core less SRAMs | 55 % | 54.7 % | own check |
+| four-state simulation | pass | passes | own check |
+
+The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk.
+
+Clock wire by layer on release 1.0, from the clock wire report of the hand-off (um):
+
+| Layer | lane trunk | lane leaf | engine trunk | engine leaf |
 | --- | --- | --- | --- | --- |
-| throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | bench `workload` on lane-r3's run | bb8b5d2 |
-| decision latency | 20 core cycles | 18 | bench, every run | bb8b5d2 |
-| 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | bench `mixed` | bb8b5d2 |
-| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | `signoff run` at both levels | bb8b5d2 |
-| mutants caught, all modules | 26 of 30 | engine 28, lane 27 | runs/coverage.rst | a234b8e |
-| mutants caught, control logic | 14 of 20 | engine 19, lane 14 (the six survivors unreachable from the engine's inputs, runs/coverage.rst) | runs/coverage.rst | a234b8e |
-| lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 197,104 instances routed with fill | lane-r3 | bb8b5d2 |
-| lane utilization, cells over core less SRAMs | 55 % | 54.7 % (60.1 % with the SRAMs) | own check on lane-r3 | bb8b5d2 |
-| lane setup slack, SS | 0 | -0.120 ns, 3,128 endpoints, in the add-compare-select loop | `signoff run` on lane-r3 | bb8b5d2 |
-| lane hold slack | 0 | passes at SS, TT and FF (+6 ps) | `signoff run` on lane-r3 | bb8b5d2 |
-| lane clock skew, SS | 100 ps (lane's share 50 ps) | 43.1 ps (194.2 to 237.3 ps from the pin) | own clock check on lane-r3 | bb8b5d2 |
-| clock slew at every clock pin, lane | 60 ps | 61.1 ps at 9 register pins at SS, 44.1 ps at TT, 40.9 ps at FF | own clock check on lane-r3 | bb8b5d2 |
-| lane trunks on M5 and M6 | pin access only below | 15 segments below M5 over 2 um, worst 5.21 um on M4 | own wire check on lane-r3 | bb8b5d2 |
-| lane data slew | 90 ps | 144 pins over at SS, worst 372.5 ps in `u_rate` | `signoff run` on lane-r3 | bb8b5d2 |
-| lane routing, DRC, LVS, IR | clean, 0.5 % | pass (the deck on 51 of 255 windows) | `signoff run --record` on lane-r3 | bb8b5d2 |
-| lane power, workload | | 38.1 mW | `signoff run` on lane-r3 | bb8b5d2 |
-| lane scan shift and functional phase | every chain | passes, four chains | own scan check on lane-r3 | bb8b5d2 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (setup) and electrical (slew) | `signoff run --record` on lane-r3 | bb8b5d2 |
-| engine sign-off setup, SS | 0 | -0.065 ns, 27 endpoints, from the lane-3 scan-out pin to its end register (was -0.488 ns) | `signoff run --only slack,clocks,electrical,ir` on engine-r3 | 7c799fb |
-| engine hold | 0 | passes at SS, TT and FF (was -0.094 ns at FF) | same run on engine-r3 | 7c799fb |
-| engine flat timing, lanes linked | 0 | setup -120.1 ps at SS in the lanes' loop, hold passes at every corner | own flat check on engine-r3 | 7c799fb |
-| flat clock insertion from core_clk, SS | 595 ps | 460.7 ps (was 923.3 ps) | own flat clock check on engine-r3 | 7c799fb |
-| flat clock skew, SS | 100 ps | 127.8 ps (95.6 ps at FF; was 250.6 ps) | own flat clock check on engine-r3 | 7c799fb |
-| clock slew at every clock pin, top | 60 ps | 47 pins over at SS, worst 90.4 ps; sign-off at TT 86.6 ps, 11 pins | own clock check and sign-off on engine-r3 | 7c799fb |
-| top trunks on M6 and M7 | pin access only below | 25 segments below M6 over 2 um, worst 15.43 um on M5 (was 58, 96.7 um) | own wire check on engine-r3 | 7c799fb |
-| engine data slew | 90 ps | 54 pins over at SS, worst 131.6 ps (was 148) | sign-off on engine-r3 | 7c799fb |
-| IR drop at the top | 1.5 % | 0.87 % (6.08 mV) with the dense mesh (was 2.77 %) | sign-off `ir` on engine-r3 | 7c799fb |
-| top routing | no overflow | no overflow, 2 router violations left after 64 iterations | engine-r3 | 7c799fb |
-| top channel and lane channels | 18.1 and 8.016 um | 18.108 and 8.016 um; 9,968 of the top's 32,537 logic cells in the top channel | own channel check on engine-r3 | 7c799fb |
-| SLVT share | 35 % | lane 22.5 %, top 16.5 %, engine 22.0 % | own check on lane-r3 and engine-r3 | 7c799fb |
-| scan-port netlist check | pass | pass at both levels | own check on lane-r3 and engine-r3 | 7c799fb |
-| scan shift, all 20 chains | every chain | passes on engine-r2; not run on engine-r3 | own scan check on engine-r2 | 4a78bba |
-| top DRC, LVS, gate simulation, equivalence, power | clean, pass | not run on engine-r3; on engine-r2 LVS, gate simulation and equivalence passed, the deck found the even pin widths since fixed, power 180.4 mW | `signoff run --record` on engine-r2 | 4a78bba |
+| M2 | 18.2 | 7,640.5 | 129.4 | 3,785.7 |
+| M3 | 150.1 | 7,424.9 | 177.0 | 4,243.3 |
+| M4 | 230.3 | 2,058.6 | 140.5 | 444.1 |
+| M5 | 2,875.5 | 43.5 | 147.3 | 93.9 |
+| M6 | 1,282.5 | 7.7 | 3,778.6 | 3.8 |
+| M7 | | | 2,817.9 | 0.0 |
 
 Documents
 ---------
@@ -77,14 +88,14 @@ Full build and sign-off
 
     make -k signoff
 
-It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
+It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). A post-route ECO stage (`make lane-eco`, `make engine-eco`: setup repair by sizing and threshold swap on the extracted routes, electrical repair, and a new route of the nets that changed) is written but not yet in the chain to the final database, because its detailed route has not been seen to finish (runs/lane-eco-1.rst). Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
 
 Hand-off views
 --------------
 
     make handoff
 
-The target writes the views that chip integration receives into build/handoff (set `HANDOFF` to use another folder). It reads the routed databases that the last `make signoff` left in build/lane and build/engine as they are and reruns no flow stage, and it stops with a message when either final database is missing. build/handoff/manifest.txt lists every file with its size and the result of the checks that read it, and the target fails when a check fails. A run on lane-r2 and engine-r2 passed every check in 9 minutes; it has not yet been run on lane-r3 and engine-r3.
+The target writes the views that chip integration receives into build/handoff (set `HANDOFF` to use another folder). It reads the routed databases that the last `make signoff` left in build/lane and build/engine as they are and reruns no flow stage, and it stops with a message when either final database is missing. build/handoff/manifest.txt lists every file with its size and the result of the checks that read it, and the target fails when a check fails. On release 1.0 it wrote 31 files and every check passed. The file list with sizes is in runs/release-1.0.rst.
 
 | View | Files | Source |
 | --- | --- | --- |
@@ -102,15 +113,16 @@ The engine's abstract gives the bounding box as its SIZE, and the L is drawn by 
 Open items
 ----------
 
-Closed in this state: the full RTL, frozen; coverage of every line and branch at both levels; both levels rebuilt through scan, a scripted clock tree, routing with no overflow and no routing violation, fill and GDS; the lane's hold, port skew and clock checks in sign-off; the lane's clock skew within 50 ps; the func-mode scan-port exception with its netlist check and bench phase; the hand-off target and its checks; full sign-off runs at both levels, recorded in runs/signoff.csv.
+Closed on release 1.0: the full RTL, frozen; coverage of every line and branch at both levels; both levels rebuilt from a clean clone through scan, scripted clock trees, routing with no overflow, fill and GDS; the lane's hold, clock skew, port skew and clock slew; the lane's DRC deck, LVS and IR; the top's IR (0.87 %), DRC deck, LVS, equivalence, gate simulation and benches; the hand-off views with every check passing.
 
 Open (each with its figure in signoff/pending):
 
-- Setup in the lane's add-compare-select loop: -0.120 ns at SS on lane-r3, from the registered survivor select to the context borders, with the tree's skew down to 43 ps. Repair after the tree moves it by a few ps, so the loop's logic needs shortening (runs/lane-route-3.rst).
-- Flat clock skew 127.8 ps at SS against 100 ps: the top's own registers arrive at 394 to 461 ps, later than the lanes' (runs/engine-route-3.rst). Clock slew over 60 ps at 9 lane pins (61.1 ps) and 47 top pins (90.4 ps), and short trunk segments below M5 or M6 (15 in the lane, 25 at the top).
-- Data slew: 144 pins at SS in the lane (weak drivers across the SRAM channel, repaired on the global routes since a2af05f but not in lane-r3) and 54 at the top.
-- The top's setup miss of 65 ps from the lane-3 scan-out pin to its end register in func mode.
-- The rtl check at the top still reports 277 registers of the unit queue and u_compare as differing, from register naming; equivalence passes.
+- Setup in the lane's add-compare-select loop: -0.117 ns at SS, from the registered survivor select to the context borders. The tree's skew is 37.5 ps, and sizing and threshold swap after routing reached -0.090 ns on lane-r3 (runs/lane-eco-1.rst), so the loop's logic must be shortened.
+- Hold at the top, -0.050 to -0.072 ns, and clock slew up to 110.7 ps, on the u_unit_queue registers behind one leaf of the tree builder. engine-r3 passed hold with the same scripts.
+- Flat clock skew 129.1 ps at SS against 100 ps. The top's registers arrive at 326.8 to 447.4 ps and the lanes' at 404.5 to 455.9 ps, because the top's branch target took the lane view's clock path without derates. The target is corrected since 45714ff, which on the tree stage moves the top's registers 57 ps later (runs/engine-clock-2.rst). The top's own spread of about 100 ps, from its leaf trees, remains.
+- Data slew: 126 pins at SS in the lane (weak drivers across the coefficient SRAM channel) and 68 at the top.
+- Setup at the top: -0.021 ns on the level FIFO's free count once the chain-end exception applies (-0.095 ns at the lane-3 scan-out pin under the release's constraints).
+- Short trunk segments below M5 in the lane (17, worst 4.39 um) and below M6 at the top (23, worst 6.92 um).
+- Fixed after the release and first judged on the next build: the M7 spacing beside core_clk (fbafc36), the scan-input crossings (a static entry in the logic configuration), the rtl check's register names (flow/synth.tcl), the lane's gate copies as ICGx5 (cb943f9).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304).
-- Not run on engine-r3: the full sign-off (bench, gate simulation, equivalence, rtl, DRC deck, LVS, power and the record), the top's scan shift simulation and the hand-off views. A clean `make -k signoff` is the next step, after which release 1.0 is to be made.
-- No post-route setup or hold repair stage runs on the routed database yet.
+- The post-route ECO stage's detailed route stopped on DRT-1231 at a resized scan flop, and the stage is not in the chain to the final database.
