@@ -5,7 +5,7 @@ Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, 
 
 ![routed engine of release 1.0, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_units.png)
 
-Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. The lane is SIGNOFF OPEN in its recorded run and SIGNOFF FAIL under the release bars, on setup in its add-compare-select loop and on data slew. The engine is SIGNOFF FAIL, on hold and clock slew behind one leaf of its clock tree, setup, two routing faults beside its clock pin, unlisted scan-input crossings and the rtl check's register names. Every figure in the table below comes from that build unless its row says otherwise. The commits after 9be0e75 fix causes found on it (the crossings entry, the clock pin's spacing, the synthesis names, the top's clock branch target, the lane's clock gate drive, the chain-end exception) and add a post-route ECO stage, and they are first measured on the next build.
+Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst; the engine's release run failed six checks and was stopped before its DRC deck ended), and it is not signed off. The lane is SIGNOFF OPEN in its recorded run and SIGNOFF FAIL under the release bars, on setup in its add-compare-select loop and on data slew. The engine is SIGNOFF FAIL, on hold and clock slew behind one leaf of its clock tree, setup, two routing faults beside its clock pin, unlisted scan-input crossings and the rtl check's register names. Every figure in the table below comes from that build unless its row says otherwise. The commits after 9be0e75 fix causes found on it (the crossings entry, the clock pin's spacing, the synthesis names, the top's clock branch target, the lane's clock gate drive, the chain-end exception) and add a post-route ECO stage, and they are first measured on the next build.
 
 RTL freeze
 ----------
