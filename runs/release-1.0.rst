@@ -31,7 +31,7 @@ dq_lane     SIGNOFF OPEN, 25 passed               slack (setup -0.117 ns at SS),
 dq_engine   SIGNOFF FAIL, 20 passed               crossings, routing, drc (a pending row with nothing under it), slack; open rtl, clocks, electrical, levels
 ==========  ===================================  ==================================================================
 
-With ``--release``, the lane was SIGNOFF FAIL (26 passed; slack and electrical fail, since no item may be open). The engine's run under the release bars failed crossings, electrical, slack, clocks, routing and rtl, and passed the other 18 checks that it finished, so its verdict is SIGNOFF FAIL. It ran on 3 cores after the kernel had stopped its first attempt, and its mutants, DRC deck, levels, goals and record had not finished when the session's runs were stopped at 02:30, so its last line was never printed. The lane's DRC deck, LVS, IR (0.36 %), hold (+0.006 ns), clock checks (slew 42.8 ps at TT, port skew 14.8 ps) and every logic check passed.
+With ``--release``, the lane was SIGNOFF FAIL (26 passed; slack and electrical fail, since no item may be open). The engine's run under the release bars failed crossings, electrical, slack, clocks, routing and rtl, and passed the other 19 checks that it finished (mutants among them), so its verdict is SIGNOFF FAIL. It ran on 3 cores after the kernel had stopped its first attempt, and its DRC deck, levels, goals and record had not finished when it was stopped at 02:33, so its last line was never printed. The lane's DRC deck, LVS, IR (0.36 %), hold (+0.006 ns), clock checks (slew 42.8 ps at TT, port skew 14.8 ps) and every logic check passed.
 
 At the engine, these failed or stayed open:
 
