@@ -284,8 +284,13 @@ ENGINE_CLOCK := CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 CLOCK_ROOT_BUFFER=BUFx12f_A
 ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # the top's only hot spot is its decision pin row at the channel foot, which
 # is wider than the channel, so its overflow there is accepted in this pass
-# and left to the detailed router
-ENGINE_ROUTE := $(ENGINE_TREE) ROUTE_ADJUSTMENT=0.10 ROUTE_ACCEPT_OVERFLOW=1 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+# and left to the detailed router; the top's detailed route is bounded at 24
+# iterations, since no iteration after the 15th removed a violation on release
+# 1.0 (2 held from the 9th to the 64th) or on engine-e5 (4 held from the 15th,
+# at 6 minutes an iteration), and what is left goes to the routing check
+ENGINE_ROUTE_ITERATIONS ?= 24
+ENGINE_ROUTE := $(ENGINE_TREE) ROUTE_ADJUSTMENT=0.10 ROUTE_ACCEPT_OVERFLOW=1 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
+  ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
   ROUTE_REPAIR_ITERATIONS=100
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/5_2_route.odb
