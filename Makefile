@@ -178,8 +178,9 @@ $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
 # post-route eco: setup repair by sizing and threshold swap on the extracted
 # routes, electrical repair, hold repair where the eco breaks it, and a new
 # route of the nets whose pins changed. The routed level is extracted in a
-# session of its own first. The stage is not yet part of the chain to the
-# final database, since its detailed route has not been seen to finish
+# session of its own first. The stage is not part of the chain to the final
+# database: it routed clean on a copy of lane-r5, lane-r6 met timing without
+# it, and it has not been run on the top
 ECO_REPAIR_TNS ?= 0
 ECO_REPAIR_ITERATIONS ?= 10
 ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap

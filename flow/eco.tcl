@@ -45,6 +45,100 @@ proc net_pins {block} {
   return $pins
 }
 
+# wire ends that the router reads as pin connections: plain path ends and
+# vias on m1 and m2. Decoder opcodes 0 to 3 start a path, 4 and 5 are a point
+# and an extended point, 6 and 7 are vias and 12 ends the wire
+proc wire_ends {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ends {}
+  set layer ""
+  set last {}
+  set path_start 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode in {0 1 2 3 12}} {
+      if {[llength $last] && $layer in {M1 M2}} {
+        lappend ends {*}$last
+      }
+      set last {}
+      if {$opcode == 12} {
+        break
+      }
+      set layer [[$decoder getLayer] getName]
+      set path_start [expr {$opcode == 0}]
+    } elseif {$opcode == 4} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$path_start && $layer in {M1 M2}} {
+        lappend ends {*}$point
+      }
+      set path_start 0
+      set last $point
+    } elseif {$opcode == 5} {
+      set path_start 0
+      set last {}
+    } elseif {$opcode in {6 7}} {
+      if {[llength $last] && $layer in {M1 M2}} {
+        lappend ends {*}$last
+      }
+      set last {}
+    }
+  }
+  return $ends
+}
+
+# routed nets with a wire end on a gcell line and on one of their pins, away
+# from the pin's access point
+proc stale_access_nets {block} {
+  set grid [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ends [wire_ends [$net getWire]]
+    if {![llength $ends]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set points [$iterm getPrefAccessPoints]
+      if {![llength $points]} {
+        continue
+      }
+      lassign [[lindex $points 0] getPoint] access_x access_y
+      set inst [$iterm getInst]
+      lassign [$inst getOrigin] origin_x origin_y
+      switch [$inst getOrient] {
+        R0 {set access_x [expr {$origin_x + $access_x}]; set access_y [expr {$origin_y + $access_y}]}
+        MX {set access_x [expr {$origin_x + $access_x}]; set access_y [expr {$origin_y - $access_y}]}
+        MY {set access_x [expr {$origin_x - $access_x}]; set access_y [expr {$origin_y + $access_y}]}
+        R180 {set access_x [expr {$origin_x - $access_x}]; set access_y [expr {$origin_y - $access_y}]}
+        default {continue}
+      }
+      set box [$iterm getBBox]
+      set stale 0
+      foreach {x y} $ends {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        if {($x != $access_x && [lsearch -exact -integer -sorted $lines_x $x] >= 0)
+            || ($y != $access_y && [lsearch -exact -integer -sorted $lines_y $y] >= 0)} {
+          set stale 1
+          break
+        }
+      }
+      if {$stale} {
+        puts "stale access at [$inst getName]/[[$iterm getMTerm] getName] ($x $y), access point ($access_x $access_y)"
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # routed parasitics
 # no parasitics source is set for the setup repair, so a resized cell keeps
 # the extracted wires of its nets
@@ -72,8 +166,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # setup repair by sizing and threshold swap
-# the scan flops stay out of sizing, since a resized scan flop left its scan
-# enable pin without an access point for the router (DRT-1231). Keep
+# the scan flops stay out of sizing. That was first done against DRT-1231,
+# whose cause was later found in stale wire ends (below), and the stage has
+# been routed clean only that way. Keep
 # ECO_REPAIR_TNS at 0 on the lane: the iteration bound then holds, while with
 # a share of the endpoints the repair ran on past it and through the later
 # phases at two or three iterations a minute, for under 1 ps of slack in 50
@@ -135,15 +230,38 @@ puts "eco nets to route $changed"
 set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
 
+# pin access on the eco placement
+pin_access
+
+# routed wires that meet a pin off its access point
+# a routed wire is stored in pieces split at the router's worker edges. Read
+# back, a piece that starts on an edge and on a pin is taken as a connection to
+# that pin in the worker beyond the edge, and where that worker holds no access
+# point of the pin the first pass stops with DRT-1231. These nets lose their
+# wires and are routed again from their guides
+set stale 0
+foreach net [stale_access_nets $block] {
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 70 "net [$net getName] has no guides to route it again"
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr stale
+}
+puts "nets with a stale pin access $stale"
+puts "nets to route [expr {$changed + $stale}]"
+
 # detailed route
-# on a routed block the router can stop with DRT-1231 at a pin of a net that
-# the eco did not touch; that net loses its wire too and the route is run
-# again
+# a stopped detailed_route leaves its partial routes and markers in the
+# router, and a second call in the same session starts from them. Those markers
+# are no longer seen by any worker and stay in the count, so pin_access
+# rebuilds the router from the database before each new attempt
 for {set attempt 1} {1} {incr attempt} {
+  set start [clock seconds]
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1} message]
+  set failed [catch {detailed_route -no_pin_access -output_drc $out/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
   set log [utl::teeStringEnd]
+  puts "detailed route attempt $attempt took [expr {([clock seconds] - $start) / 60}] min"
   if {!$failed} {
     break
   }
@@ -159,6 +277,7 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy $wire
     }
   }
+  pin_access
 }
 set violations [detailed_route_num_drvs]
 puts "detailed route violations $violations"
