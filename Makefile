@@ -285,11 +285,13 @@ ENGINE_CLOCK := CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 CLOCK_ROOT_BUFFER=BUFx12f_A
 ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # the top's only hot spot is its decision pin row at the channel foot, which
 # is wider than the channel, so its overflow there is accepted in this pass
-# and left to the detailed router; the top's detailed route is bounded at 24
-# iterations, since no iteration after the 15th removed a violation on release
-# 1.0 (2 held from the 9th to the 64th) or on engine-e5 (4 held from the 15th,
-# at 6 minutes an iteration), and what is left goes to the routing check
-ENGINE_ROUTE_ITERATIONS ?= 24
+# and left to the detailed router. The top's detailed route is bounded at 6
+# iterations, and what is left goes to the routing check. On the clean build
+# of 8394032 the 5th iteration left 79 violations, the 6th removed none, and
+# the first stubborn-tile iteration was on course for about 50 minutes; on
+# release 1.0 (2 held from the 9th to the 64th) and engine-e5 (4 held from the
+# 15th) no later iteration removed a violation either
+ENGINE_ROUTE_ITERATIONS ?= 6
 ENGINE_ROUTE := $(ENGINE_TREE) ROUTE_ADJUSTMENT=0.10 ROUTE_ACCEPT_OVERFLOW=1 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
   ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
   ROUTE_REPAIR_ITERATIONS=100
