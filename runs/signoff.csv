@@ -20,15 +20,15 @@ dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525
 dq_lane,bench_unit_cycles,258.26
-dq_lane,cell_area_um2,11740.7
+dq_lane,cell_area_um2,11619.3
 dq_lane,core_area_um2,23713.8
 dq_lane,die_area_um2,24015.7
 dq_lane,excepted_endpoints,8
 dq_lane,exceptions,4
-dq_lane,hold_slack_ns,0.005885
+dq_lane,hold_slack_ns,0.007695
 dq_lane,period_ns,1.25
-dq_lane,power_mw,38.117
-dq_lane,setup_slack_ns,-0.11656
-dq_lane,synth_cells,73707
-dq_lane,timed_endpoints,39610
-dq_lane,wire_length_um,491069
+dq_lane,power_mw,38.1759
+dq_lane,setup_slack_ns,0.015965
+dq_lane,synth_cells,76261
+dq_lane,timed_endpoints,39624
+dq_lane,wire_length_um,488833

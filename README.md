@@ -5,7 +5,9 @@ Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, 
 
 ![routed engine of release 1.0, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_units.png)
 
-Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst; the engine's release run failed six checks and was stopped before its DRC deck ended), and it is not signed off. The lane is SIGNOFF OPEN in its recorded run and SIGNOFF FAIL under the release bars, on setup in its add-compare-select loop and on data slew. The engine is SIGNOFF FAIL, on hold and clock slew behind one leaf of its clock tree, setup, two routing faults beside its clock pin, unlisted scan-input crossings and the rtl check's register names. Every figure in the table below comes from that build unless its row says otherwise. The commits after 9be0e75 fix causes found on it (the crossings entry, the clock pin's spacing, the synthesis names, the top's clock branch target, the lane's clock gate drive, the chain-end exception) and add a post-route ECO stage, and they are first measured on the next build.
+The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, once the pending row of its setup, which no longer covered a miss, was removed (a004dad). The top, `dq_engine`, is not signed off: its detailed route on that build left violations and was bounded and run again (b2101b4), and its figures stand in runs/route-6.rst and signoff/pending.
+
+Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
 RTL freeze
 ----------
@@ -15,62 +17,65 @@ The RTL is frozen at commit 2203121 (the registered FIFO clear request). From th
 Since release 1.0
 -----------------
 
-Builds after the release, each from the commits named in its record, moved these figures. They are not yet one build of both levels from a clean clone.
+Builds after the release moved these figures. lane-r6 and engine-r6 are one clean build of both levels (runs/route-6.rst), and the other runs are named with their records.
 
 | Figure | Release 1.0 | After | Run and record |
 | --- | --- | --- | --- |
-| lane setup slack (sign-off) | -0.117 ns, 3,139 endpoints | -0.024 ns, 566 endpoints | lane-r5, runs/lane-route-5.rst |
-| lane data slew (sign-off) | 126 pins, worst 377.5 ps | none over 90 ps | lane-r5 |
-| lane clock skew, clock slew (sign-off) | 37.5 ps, 59.4 ps | 34.5 ps, 37.8 ps | lane-r5 |
-| lane setup on the global routes, with repair there | -0.147 ns | -0.003 ns | lane-g5, runs/lane-route-5.rst |
-| lane trunk segments below M5 over 2 um | 17, worst 4.39 um | 12, worst 8.66 um | lane-r5 |
+| lane sign-off | FAIL (release), OPEN (record) | SIGNOFF PASS, 28 checks | lane-r6, runs/route-6.rst |
+| lane setup slack (sign-off) | -0.117 ns, 3,139 endpoints | +0.016 ns | lane-r6 |
+| lane hold slack (sign-off) | +0.006 ns | +0.008 ns at FF | lane-r6 |
+| lane data slew (sign-off) | 126 pins, worst 377.5 ps | none over 90 ps | lane-r6 |
+| lane clock skew, clock slew (sign-off) | 37.5 ps, 59.4 ps | 34.9 ps, 37.8 ps | lane-r6 |
+| lane setup on the global routes, with repair there | -0.147 ns | -0.003 ns | lane-r6 |
+| lane trunk segments below M5 over 2 um | 17, worst 4.39 um | 12, worst 8.66 um (4, worst 3.34 um in a trial) | lane-r6, lane-k1 in runs/lane-trunk-1.rst |
+| lane ECO stage on a routed lane | stopped on DRT-1231 | routed clean, -0.024 to -0.0006 ns | lane-e3, runs/lane-eco-2.rst |
 | top setup on the global routes | -0.098 ns (engine-e4) | -0.000 ns | engine-e5, runs/engine-route-4.rst |
 | top hold on the global routes | | +0.009 ns | engine-e5 |
-| top setup and hold on the global routes, on lane-r5's views | | +0.002 ns, +0.010 ns | engine-e6, runs/engine-route-4.rst |
+| top setup and hold on the global routes, on lane-r6's views | | +0.003 ns, +0.009 ns | engine-r6 |
 | worst top clock slew, release tree on placement parasitics | 110.8 ps | 37.3 ps with the far leaves split | runs/engine-route-4.rst |
 
-The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst). lane-r5 is SIGNOFF FAIL with 26 checks passed: slack is open, electrical fails only on its now unneeded pending row (removed), and record differs from the release's figures. The engine's detailed route on engine-e5 kept 4 violations through its later iterations and was stopped, so no routed engine stands for these commits.
+The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is now bounded at 6 iterations.
 
 Targets and results
 -------------------
 
-Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record` on release 1.0 (commit 9be0e75), and own checks from the same build. The SRAM has a typical view only, so every figure that depends on it is an estimate.
+Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record`, on release 1.0 (commit 9be0e75) and on the clean build of 8394032 (lane-r6 and engine-r6, runs/route-6.rst), and own checks from the same builds. The SRAM has a typical view only, so every figure that depends on it is an estimate.
 
-| Target | Limit | Release 1.0 | Source |
-| --- | --- | --- | --- |
-| throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | bench `workload` |
-| decision latency | 20 core cycles | 18 | bench |
-| 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | bench `mixed` |
-| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | sign-off |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | sign-off |
-| lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | sign-off |
-| lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | sign-off |
-| lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | sign-off |
-| lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | sign-off |
-| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | own flat clock check |
-| lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | own wire check |
-| lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | sign-off |
-| lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | sign-off |
-| lane power, workload | | 38.1 mW | sign-off |
-| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | runs/release-1.0.rst |
-| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | sign-off |
-| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | sign-off |
-| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | own flat check |
-| flat clock insertion from core_clk | 595 ps | 455.9 ps | own flat clock check |
-| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | own flat clock check |
-| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | own flat clock check |
-| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | own wire check |
-| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | sign-off |
-| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | sign-off |
-| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | sign-off |
-| engine power | | 181.6 mW | sign-off |
-| engine sign-off | SIGNOFF PASS | FAIL (record and release) | runs/release-1.0.rst |
-| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | own scan check |
-| scan-port netlist check | pass | passes at both levels | own check |
-| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | own check |
-| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | own channel check |
-| lane utilization, cells over core less SRAMs | 55 % | 54.7 % | own check |
-| four-state simulation | pass | passes | own check |
+| Target | Limit | Release 1.0 | lane-r6, engine-r6 | Source |
+| --- | --- | --- | --- | --- |
+| throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | 258.26 | bench `workload` |
+| decision latency | 20 core cycles | 18 | 18 | bench |
+| 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | 6,436 and 6,525 | bench `mixed` |
+| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | lane 100 % and 100 %; top after its route | sign-off |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14; top after its route | sign-off |
+| lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | 76,261 synthesized, 71,293 counted by sign-off | sign-off |
+| lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | +0.016 ns, in the add-compare-select loop | sign-off |
+| lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | +0.008 ns at FF, passes at SS, TT and FF | sign-off |
+| lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | 34.9 ps, 20.9 ps | sign-off |
+| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | 37.8 ps in the lane (sign-off); flat after the top's route | own flat clock check |
+| lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | 12 segments below M5 over 2 um, worst 8.66 um on M4 | own wire check |
+| lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | none over, worst 88.8 ps | sign-off |
+| lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | pass, 0.32 % | sign-off |
+| lane power, workload | | 38.1 mW | 38.2 mW | sign-off |
+| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | ENGINE | sign-off |
+| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | ENGINE | sign-off |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | ENGINE | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | ENGINE | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | ENGINE | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | ENGINE | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | ENGINE | own wire check |
+| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | ENGINE | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | ENGINE | sign-off |
+| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | ENGINE | sign-off |
+| engine power | | 181.6 mW | ENGINE | sign-off |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | ENGINE | runs/release-1.0.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | ENGINE | own scan check |
+| scan-port netlist check | pass | passes at both levels | ENGINE | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | ENGINE | own check |
+| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | ENGINE | own channel check |
+| lane utilization, cells over core less SRAMs | 55 % | 54.7 % | 54.0 % | own check |
+| four-state simulation | pass | passes | ENGINE | own check |
 
 The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk.
 
