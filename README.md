@@ -57,25 +57,25 @@ Timing is at the SS corner with the specification's derates and 40 ps of setup u
 | lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | none over, worst 88.8 ps | sign-off |
 | lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | pass, 0.32 % | sign-off |
 | lane power, workload | | 38.1 mW | 38.2 mW | sign-off |
-| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst |
-| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | ENGINE | sign-off |
-| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | ENGINE | sign-off |
-| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | ENGINE | own flat check |
-| flat clock insertion from core_clk | 595 ps | 455.9 ps | ENGINE | own flat clock check |
-| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | ENGINE | own flat clock check |
-| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | ENGINE | own flat clock check |
-| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | ENGINE | own wire check |
-| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | ENGINE | sign-off |
-| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | ENGINE | sign-off |
-| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | ENGINE | sign-off |
-| engine power | | 181.6 mW | ENGINE | sign-off |
-| engine sign-off | SIGNOFF PASS | FAIL (record and release) | ENGINE | runs/release-1.0.rst |
-| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | ENGINE | own scan check |
-| scan-port netlist check | pass | passes at both levels | ENGINE | own check |
-| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | ENGINE | own check |
-| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | ENGINE | own channel check |
+| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst, runs/route-6.rst |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | not yet measured | sign-off |
+| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | not yet measured | sign-off |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | not yet measured | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | not yet measured | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | not yet measured | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | not yet measured | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | not yet measured | own wire check |
+| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | not yet measured | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | not yet measured | sign-off |
+| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | not yet measured | sign-off |
+| engine power | | 181.6 mW | not yet measured | sign-off |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | not yet measured | runs/release-1.0.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | not yet measured | own scan check |
+| scan-port netlist check | pass | passes at both levels | not yet measured | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | not yet measured | own check |
+| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | not yet measured | own channel check |
 | lane utilization, cells over core less SRAMs | 55 % | 54.7 % | 54.0 % | own check |
-| four-state simulation | pass | passes | ENGINE | own check |
+| four-state simulation | pass | passes | not yet measured | own check |
 
 The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk.
 
