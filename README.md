@@ -112,7 +112,7 @@ Full build and sign-off
 
     make -k signoff
 
-It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). A post-route ECO stage (`make lane-eco`, `make engine-eco`: setup repair by sizing and threshold swap on the extracted routes, electrical repair, and a new route of the nets that changed) is written but not yet in the chain to the final database, because its detailed route has not been seen to finish (runs/lane-eco-1.rst). Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
+It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). On the clean build of 8394032 the lane took about 55 minutes from synthesis to its views, and its sign-off 16 minutes. A post-route ECO stage (`make lane-eco`, `make engine-eco`: setup repair by sizing and threshold swap on the extracted routes, electrical repair, and a new route of the nets that changed) is written but not in the chain to the final database. It routed clean on a copy of lane-r5 (runs/lane-eco-2.rst), lane-r6 met timing without it, and it has not been run on the top. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
 
 Hand-off views
 --------------
@@ -139,16 +139,16 @@ Open items
 
 Closed on release 1.0: the full RTL, frozen; coverage of every line and branch at both levels; both levels rebuilt from a clean clone through scan, scripted clock trees, routing with no overflow, fill and GDS; the lane's hold, clock skew, port skew and clock slew; the lane's DRC deck, LVS and IR; the top's IR (0.87 %), DRC deck, LVS, equivalence, gate simulation and benches; the hand-off views with every check passing.
 
+Closed on lane-r6, the clean build of 8394032: the lane's setup (+0.016 ns at SS, in the add-compare-select loop), its data slew and with them the lane's SIGNOFF PASS.
+
 Open (each with its figure in signoff/pending):
 
-- Setup in the lane's add-compare-select loop: -0.024 ns at SS on lane-r5 with the carry-save compare (-0.117 ns on release 1.0). Setup repair on the global routes (bd3510a) reached -0.003 ns there and is first measured in full on the next build.
-- Hold at the top, -0.050 to -0.072 ns, and clock slew up to 110.7 ps on release 1.0, on the u_unit_queue registers behind tree-builder leaves far from their buffers. The tree stage splits such leaves since fc3cdb2, and engine-e5 held +0.009 ns on its global routes; no routed engine measures it yet.
-- Flat clock skew 129.1 ps at SS against 100 ps. The top's registers arrive at 326.8 to 447.4 ps and the lanes' at 404.5 to 455.9 ps, because the top's branch target took the lane view's clock path without derates. The target is corrected since 45714ff, which on the tree stage moves the top's registers 57 ps later (runs/engine-clock-2.rst). The top's own spread of about 100 ps, from its leaf trees, remains.
-- Data slew: closed in the lane on lane-r5 (126 pins on release 1.0 behind constant logic). The top's 68 pins of release 1.0 were mostly the same far leaves, and a routed engine has not measured them since.
-- Setup at the top: -0.021 ns on the level FIFO's free count on release 1.0. The flow's own mode no longer times scan_en into the entropy domain or the chain-end SI paths at one period, and setup repair on the global routes met the top on engine-e5 (-0.000 ns); no routed engine measures it yet.
-- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r5) and below M6 at the top (23, worst 6.92 um on release 1.0), where a tap reaches the gate copies beside it.
-- Fixed after the release and first judged on the next routed engine: the M7 spacing beside core_clk (fbafc36), the scan-input crossings (a static entry in the logic configuration) and the engine's rtl check (flow/synth.tcl). The lane's gate copies as ICGx5 (cb943f9) and the new synthesis names are in lane-r4 and lane-r5, whose rtl and clock checks pass.
+- Hold at the top, -0.050 to -0.072 ns, and clock slew up to 110.7 ps on release 1.0, on the u_unit_queue registers behind tree-builder leaves far from their buffers. The tree stage splits such leaves since fc3cdb2, and engine-e5 and engine-r6 held +0.009 ns on their global routes; the routed figures of engine-r6 are in runs/route-6.rst.
+- Flat clock skew 129.1 ps at SS against 100 ps on release 1.0. The top's registers arrived at 326.8 to 447.4 ps and the lanes' at 404.5 to 455.9 ps, because the top's branch target took the lane view's clock path without derates. The target is corrected since 45714ff (runs/engine-clock-2.rst). The top's own spread of about 100 ps, from its leaf trees, remains.
+- The top's data slew (68 pins on release 1.0, mostly at the same far leaves) and its setup (-0.021 ns on the level FIFO's free count on release 1.0, met on the global routes of engine-e5 and engine-r6).
+- The top's detailed route. It held 2 violations from the 9th to the 64th iteration on release 1.0, 4 from the 15th on engine-e5, and 79 after the 5th on engine-r6, whose stubborn-tile iterations were on course for about 50 minutes each. The route is bounded at 6 iterations (b2101b4) and what is left goes to the routing check, with its cause not yet found.
+- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r6) and below M6 at the top (23, worst 6.92 um on release 1.0). The global router put 34 lane trunk wires on M4. Routing the trunk nets alone on M5 and M6 left 4 (worst 3.34 um) in a trial that waits for a full build (runs/lane-trunk-1.rst).
+- Fixed after the release and first judged on a routed engine in engine-r6: the M7 spacing beside core_clk (fbafc36), the scan-input crossings (a static entry in the logic configuration) and the engine's rtl check (flow/synth.tcl).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304).
-- The post-route ECO stage's detailed route stopped on DRT-1231 at a resized scan flop on lane-r3, and on lane-r4, with the scan flops kept out of sizing, at a flop that it had not resized, ending with 934 violations (runs/lane-route-4.rst). The stage is not in the chain to the final database.
-- The engine's detailed route on engine-e5 kept 4 violations from its early iterations through the later ones and was stopped (runs/engine-route-4.rst).
+- The post-route ECO stage routed clean on a copy of lane-r5 once stale wire ends were routed again (runs/lane-eco-2.rst), and left one path 0.6 ps short. It is not in the chain to the final database and has not been run on the top.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
