@@ -3,9 +3,9 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of release 1.0, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_units.png)
+![routed engine of engine-r6, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r6_units.png)
 
-The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, once the pending row of its setup, which no longer covered a miss, was removed (a004dad). The top, `dq_engine`, is not signed off: its detailed route on that build left violations and was bounded and run again (b2101b4), and its figures stand in runs/route-6.rst and signoff/pending.
+The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, once the pending row of its setup, which no longer covered a miss, was removed (a004dad). The top, `dq_engine`, is not signed off. On engine-r6 it meets setup (+0.049 ns) and hold (+0.003 ns at FF) in sign-off and in flat timing at every corner and mode, and its rtl, crossings, DRC deck, IR and benches pass. It fails on 79 router violations and 10 LVS shorts in one box at the inner corner of the L, its detailed route having been bounded at 6 iterations (b2101b4), and on slew at two SRAM clock pins (runs/route-6.rst, signoff/pending).
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -46,36 +46,36 @@ Timing is at the SS corner with the specification's derates and 40 ps of setup u
 | throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | 258.26 | bench `workload` |
 | decision latency | 20 core cycles | 18 | 18 | bench |
 | 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | 6,436 and 6,525 | bench `mixed` |
-| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | lane 100 % and 100 %; top after its route | sign-off |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14; top after its route | sign-off |
+| coverage, lines and branches | 90 % | 100 % and 100 % at both levels | 100 % and 100 % at both levels | sign-off |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14, engine 27 and 19; one engine survivor in the lane's carry-save compare | sign-off |
 | lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | 76,261 synthesized, 71,293 counted by sign-off | sign-off |
 | lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | +0.016 ns, in the add-compare-select loop | sign-off |
 | lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | +0.008 ns at FF, passes at SS, TT and FF | sign-off |
 | lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | 34.9 ps, 20.9 ps | sign-off |
-| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | 37.8 ps in the lane (sign-off); flat after the top's route | own flat clock check |
+| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | 37.8 ps in the lane (sign-off) | own flat clock check |
 | lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | 12 segments below M5 over 2 um, worst 8.66 um on M4 | own wire check |
 | lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | none over, worst 88.8 ps | sign-off |
 | lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | pass, 0.32 % | sign-off |
 | lane power, workload | | 38.1 mW | 38.2 mW | sign-off |
 | lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst, runs/route-6.rst |
-| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | not yet measured | sign-off |
-| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | not yet measured | sign-off |
-| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | not yet measured | own flat check |
-| flat clock insertion from core_clk | 595 ps | 455.9 ps | not yet measured | own flat clock check |
-| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | not yet measured | own flat clock check |
-| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | not yet measured | own flat clock check |
-| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | not yet measured | own wire check |
-| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | not yet measured | sign-off |
-| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | not yet measured | sign-off |
-| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | not yet measured | sign-off |
-| engine power | | 181.6 mW | not yet measured | sign-off |
-| engine sign-off | SIGNOFF PASS | FAIL (record and release) | not yet measured | runs/release-1.0.rst |
-| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | not yet measured | own scan check |
-| scan-port netlist check | pass | passes at both levels | not yet measured | own check |
-| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | not yet measured | own check |
-| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | not yet measured | own channel check |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | +0.049 ns | sign-off |
+| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | +0.003 ns at FF, passes at SS, TT and FF | sign-off |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | passes, setup +16.0 ps at SS, hold +3.9 ps at FF | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | 482.4 ps | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | 120.0 ps at SS, 104.5 ps at TT, 97.7 ps at FF | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | 6 pins over at SS, worst 110.3 ps at the clock pin of an SRAM in u_level_buffer | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | 27 segments below M6 over 2 um, worst 27.73 um on M5 | own wire check |
+| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | 36 pins over at SS (3 at TT, 2 at FF), worst 110.3 ps (SRAM clock pins) | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | 0.95 % on VDD, 0.81 % on VSS | sign-off |
+| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | 79 router violations and 10 LVS shorts at the inner corner of the L; deck passes | sign-off |
+| engine power | | 181.6 mW | 182.0 mW | sign-off |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | FAIL on routing and LVS, electrical open | runs/release-1.0.rst, runs/route-6.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | lane passes; top not finished in this build's session | own scan check |
+| scan-port netlist check | pass | passes at both levels | passes | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | lane 23.9 %, top 16.5 %, engine 23.3 % | own check |
+| channels | 8.016 and 18.1 um | 8.016 and 18.108 um | 8.016 and 18.108 um | own channel check |
 | lane utilization, cells over core less SRAMs | 55 % | 54.7 % | 54.0 % | own check |
-| four-state simulation | pass | passes | not yet measured | own check |
+| four-state simulation | pass | passes | passes | own check |
 
 The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk.
 
@@ -139,16 +139,16 @@ Open items
 
 Closed on release 1.0: the full RTL, frozen; coverage of every line and branch at both levels; both levels rebuilt from a clean clone through scan, scripted clock trees, routing with no overflow, fill and GDS; the lane's hold, clock skew, port skew and clock slew; the lane's DRC deck, LVS and IR; the top's IR (0.87 %), DRC deck, LVS, equivalence, gate simulation and benches; the hand-off views with every check passing.
 
-Closed on lane-r6, the clean build of 8394032: the lane's setup (+0.016 ns at SS, in the add-compare-select loop), its data slew and with them the lane's SIGNOFF PASS.
+Closed on lane-r6 and engine-r6, the clean build of 8394032: the lane's setup (+0.016 ns at SS, in the add-compare-select loop), its data slew and with them the lane's SIGNOFF PASS; the top's setup, hold, rtl check, crossings and the M7 spacing beside core_clk.
 
 Open (each with its figure in signoff/pending):
 
-- Hold at the top, -0.050 to -0.072 ns, and clock slew up to 110.7 ps on release 1.0, on the u_unit_queue registers behind tree-builder leaves far from their buffers. The tree stage splits such leaves since fc3cdb2, and engine-e5 and engine-r6 held +0.009 ns on their global routes; the routed figures of engine-r6 are in runs/route-6.rst.
-- Flat clock skew 129.1 ps at SS against 100 ps on release 1.0. The top's registers arrived at 326.8 to 447.4 ps and the lanes' at 404.5 to 455.9 ps, because the top's branch target took the lane view's clock path without derates. The target is corrected since 45714ff (runs/engine-clock-2.rst). The top's own spread of about 100 ps, from its leaf trees, remains.
-- The top's data slew (68 pins on release 1.0, mostly at the same far leaves) and its setup (-0.021 ns on the level FIFO's free count on release 1.0, met on the global routes of engine-e5 and engine-r6).
-- The top's detailed route. It held 2 violations from the 9th to the 64th iteration on release 1.0, 4 from the 15th on engine-e5, and 79 after the 5th on engine-r6, whose stubborn-tile iterations were on course for about 50 minutes each. The route is bounded at 6 iterations (b2101b4) and what is left goes to the routing check, with its cause not yet found.
-- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r6) and below M6 at the top (23, worst 6.92 um on release 1.0). The global router put 34 lane trunk wires on M4. Routing the trunk nets alone on M5 and M6 left 4 (worst 3.34 um) in a trial that waits for a full build (runs/lane-trunk-1.rst).
-- Fixed after the release and first judged on a routed engine in engine-r6: the M7 spacing beside core_clk (fbafc36), the scan-input crossings (a static entry in the logic configuration) and the engine's rtl check (flow/synth.tcl).
+- The top's routing and LVS: 79 router violations and 10 shorts on engine-r6, all in one box of 7.4 by 9.7 um at the inner corner of the L, among the level FIFO's gated entry clock, its data nets and the lvl_data pins on the notch. The detailed route held 2 violations from the 9th to the 64th iteration on release 1.0 and 4 from the 15th on engine-e5, and is bounded at 6 iterations since b2101b4. The cause at that corner is not yet found.
+- Slew at two SRAM clock pins at the top, 110.3 ps at u_level_buffer/u_lvl0/u_ram and 101.2 ps at u_context_store/u_ctx0/u_ram at SS, with 36 data pins over 90 ps at SS in sign-off. The far register leaves of release 1.0 are gone since the leaf split (fc3cdb2).
+- Flat clock skew 120.0 ps at SS and 104.5 ps at TT against 100 ps on engine-r6, from u_level_buffer/write_levels[60]_reg to the clock pin of u_context_store's SRAM (129.1 ps on release 1.0).
+- Setup and hold at the top are met on engine-r6 in sign-off (+0.049 ns, +0.003 ns at FF) and in flat timing at every corner and mode. The top's scan shift simulation was not finished on that build.
+- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r6) and below M6 at the top (27, worst 27.73 um on M5 on engine-r6). The global router put 34 lane trunk wires on M4. Routing the trunk nets alone on M5 and M6 left 4 (worst 3.34 um) in a trial that waits for a full build (runs/lane-trunk-1.rst).
+- A mutant in the lane's carry-save compare (bit 14 of b & c stuck at 0 in dq_lane_acs) survives the top's benches on engine-r6, and no better test has been written for it yet.
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304).
 - The post-route ECO stage routed clean on a copy of lane-r5 once stale wire ends were routed again (runs/lane-eco-2.rst), and left one path 0.6 ps short. It is not in the chain to the final database and has not been run on the top.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
