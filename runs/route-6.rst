@@ -37,7 +37,7 @@ Top
 
 The top was placed on lane-r6's views. It read +0.008 ns of setup after placement repair, and on its global routes, after hold repair (1,169 buffers) and setup repair there (6 endpoints), +0.003 ns of setup and +0.009 ns of hold with no overflow. The tree stage split 29 far clock leaves.
 
-The first detailed route, bounded at 24 iterations, stood at 79 violations after its 5th iteration, removed none in its 6th, and had reached 10 % of its first stubborn-tile iteration after 5 minutes, so it was stopped. The route is now bounded at 6 iterations (b2101b4). The global routes were kept, since the route stage does not read the iteration bound, and the detailed route ran again from them: 10,403, 1,678, 1,025, 172, 105, 79 and 79 violations over its seven passes, in 98 minutes at 8 threads.
+The first detailed route, bounded at 24 iterations, stood at 79 violations after its 5th iteration, removed none in its 6th, and had reached 10 % of its first stubborn-tile iteration after 5 minutes, so it was stopped. The route is now bounded at 6 iterations (b2101b4). The global routes were kept, since the route stage does not read the iteration bound, and their database was marked current by hand so that make would not route them again. The detailed route ran again from them: 10,403, 1,678, 1,025, 172, 105, 79 and 79 violations over its seven passes, in 98 minutes at 8 threads.
 
 All 79 violations lie in one box of 7.4 by 9.7 um, from (333.1, 164.8) to (340.5, 174.5) um, at the inner corner of the L where the notch meets the top channel. They are spacing faults and shorts on M2 to M6 between the level FIFO's gated entry clock (``clknet_0_u_level_fifo/entry_clk[0]``), its data nets and the ``lvl_data`` output pins that line the notch's edges there. Release 1.0 routed the same corner clean, so the cause lies in what changed since (the leaf split, hold and setup repair on the global routes and the tie-off of constant logic add cells near that corner), and it has not been found yet. LVS reports 10 shorts among the same nets.
 
