@@ -158,8 +158,10 @@ $(LANE)/5_cts.odb: $(LANE)/5_cts.hash
 
 # lane routing, fill and final views
 ROUTE_ITERATIONS ?= 64
-LANE_ROUTE := $(LANE_TREE) ROUTE_ADJUSTMENT=0.25 ROUTE_ACCEPT_OVERFLOW=0 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-  ROUTE_REPAIR_ITERATIONS=40
+LANE_ROUTE := $(LANE_TREE) ROUTE_ADJUSTMENT=0.25 ROUTE_ACCEPT_OVERFLOW=0 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
+  ROUTE_REPAIR_ITERATIONS=40 ROUTE_SLEW_MARGIN=10
+# the detailed router's bound stays out of the global-route stamp
+LANE_DETAIL := $(LANE_ROUTE) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 lane-route: $(LANE)/5_2_route.odb
 lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 
@@ -170,10 +172,10 @@ $(LANE)/5_1_global_route.odb: $(LANE)/5_route.hash
 	BUILD=$(LANE) $(LANE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LANE)/5_route.log
 
 $(LANE)/5_2_route.hash: $(LANE)/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_1_global_route.odb flow/detail_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ROUTE)
+	@$(STAMP) $@ $(LANE)/5_1_global_route.odb flow/detail_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_DETAIL)
 
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
-	BUILD=$(LANE) $(LANE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/5_2_route.log
+	BUILD=$(LANE) $(LANE_DETAIL) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/5_2_route.log
 
 # post-route eco: setup repair by sizing and threshold swap on the extracted
 # routes, electrical repair, hold repair where the eco breaks it, and a new
@@ -185,7 +187,7 @@ ECO_REPAIR_TNS ?= 0
 ECO_REPAIR_ITERATIONS ?= 10
 ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap
 ECO_SETTINGS := ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_ITERATIONS=$(ECO_REPAIR_ITERATIONS) ECO_REPAIR_SEQUENCE=$(ECO_REPAIR_SEQUENCE)
-LANE_ECO := $(LANE_ROUTE) $(ECO_SETTINGS)
+LANE_ECO := $(LANE_DETAIL) $(ECO_SETTINGS)
 lane-eco: $(LANE)/5_3_eco.odb
 
 $(LANE)/5_3_eco.hash: $(LANE)/5_2_route.odb FORCE
@@ -238,7 +240,8 @@ $(ENGINE)/1_synth.v: $(ENGINE)/1_synth.hash
 ENGINE_VIEWS := BLOCK_LEFS=$(LANE)/dq_lane.lef BLOCK_LIBS_SS=$(LANE)/dq_lane_SS.lib BLOCK_LIBS_FF=$(LANE)/dq_lane_FF.lib
 LANE_VIEWS := $(LANE)/dq_lane.lef $(LANE)/dq_lane_SS.lib $(LANE)/dq_lane_FF.lib
 ENGINE_FLOORPLAN := LANE_CHANNEL=$(LANE_CHANNEL) TOP_CHANNEL=$(TOP_CHANNEL) SRAM_CHANNEL=$(SRAM_CHANNEL) \
-  CONTEXT_SRAMS='*ctx*' LEVEL_SRAMS='*lvl*' CONTEXT_SRAM_X=24 NOTCH_PIN_PITCH=0.768
+  CONTEXT_SRAMS='*ctx*' LEVEL_SRAMS='*lvl*' CONTEXT_SRAM_X=24 NOTCH_PIN_PITCH=0.768 \
+  CORNER_KEEPOUT_WEST=6 CORNER_KEEPOUT_EAST=8 CORNER_KEEPOUT_SOUTH=4
 
 $(ENGINE)/2_floorplan.hash: $(ENGINE)/1_synth.v $(LANE_VIEWS) FORCE
 	@$(STAMP) $@ $(ENGINE)/1_synth.v $(LANE_VIEWS) flow/floorplan_engine.tcl flow/snap_pins.tcl flow/scan_swap.tcl flow/constants.tcl $(LOAD) -- $(ENGINE_FLOORPLAN)
@@ -293,8 +296,8 @@ ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # 15th) no later iteration removed a violation either
 ENGINE_ROUTE_ITERATIONS ?= 6
 ENGINE_ROUTE := $(ENGINE_TREE) ROUTE_ADJUSTMENT=0.10 ROUTE_ACCEPT_OVERFLOW=1 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
-  ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
-  ROUTE_REPAIR_ITERATIONS=100
+  ROUTE_REPAIR_ITERATIONS=100 ROUTE_SLEW_MARGIN=30
+ENGINE_DETAIL := $(ENGINE_ROUTE) ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS)
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/5_2_route.odb
 engine-final: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds
@@ -321,12 +324,12 @@ $(ENGINE)/5_1_global_route.odb: $(ENGINE)/5_route.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/5_route.log
 
 $(ENGINE)/5_2_route.hash: $(ENGINE)/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/5_1_global_route.odb flow/detail_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ROUTE)
+	@$(STAMP) $@ $(ENGINE)/5_1_global_route.odb flow/detail_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_DETAIL)
 
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_2_route.hash
-	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ENGINE)/5_2_route.log
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_DETAIL) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ENGINE)/5_2_route.log
 
-ENGINE_ECO := $(ENGINE_ROUTE) $(ECO_SETTINGS)
+ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS)
 engine-eco: $(ENGINE)/5_3_eco.odb
 
 $(ENGINE)/5_3_eco.hash: $(ENGINE)/5_2_route.odb FORCE

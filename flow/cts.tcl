@@ -114,8 +114,17 @@ foreach net [$block getNets] {
       set driver $iterm
     } elseif {[[$iterm getMTerm] getName] in {CLK clk} || [llength [lmap output [[$iterm getInst] getITerms] {
         expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? 1 : [continue]}}]] == 0} {
-      # a register, sram or dummy load of the tree builder
-      lassign [[$iterm getInst] getLocation] x y
+      # a register, sram or dummy load of the tree builder; an sram counts
+      # at its clock pin, since its origin lies up to 42 um from that pin
+      # (on engine-r6 the split moved the leaf buffers of all four top srams to
+      # their origins, which put 101 to 110 ps of slew on their clock pins)
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       lappend members [list $iterm [expr {double($x) / $dbu_per_um}] [expr {double($y) / $dbu_per_um}]]
     } else {
       set members {}

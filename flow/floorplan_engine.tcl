@@ -184,4 +184,20 @@ source $::env(FLOW_DIR)/snap_pins.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
 
+# keep-out at the inner corner
+# the routes of the west notch pins come down the strip between the level
+# sram and the notch and meet the south notch pins' routes and the entropy
+# clock at the corner; on engine-r6 the level fifo packed the rows there to
+# 50 to 80 % (10 to 27 % on release 1.0, which routed the corner clean) and
+# the router left 79 violations within 7 by 10 um of the corner. No cell
+# stands within the keep-out, so the lower layers there are free for those
+# routes
+set keep_west [expr {$corner_x - $::env(CORNER_KEEPOUT_WEST)}]
+set keep_east [expr {$corner_x + $::env(CORNER_KEEPOUT_EAST)}]
+set keep_south [expr {$leg - $::env(CORNER_KEEPOUT_SOUTH)}]
+set keep_north [expr {$leg + 2}]
+odb::dbBlockage_create $block [expr {round($keep_west * $dbu)}] [expr {round($keep_south * $dbu)}] \
+  [expr {round($keep_east * $dbu)}] [expr {round($keep_north * $dbu)}]
+puts [format "corner keep-out %.3f %.3f %.3f %.3f um" $keep_west $keep_south $keep_east $keep_north]
+
 write_db $out/2_floorplan.odb

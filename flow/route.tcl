@@ -28,10 +28,12 @@ global_route -congestion_iterations 50 -congestion_report_file $out/route_conges
 
 # electrical repair on the global routes
 # placement parasitics miss the detours around the srams and through the
-# channels, which left nets of a weak driver at over 300 ps of slew
+# channels, which left nets of a weak driver at over 300 ps of slew. The
+# margin is the level's: at the top, sign-off extraction read up to 108 ps
+# on pins that this repair had left within 81 ps (engine-r6)
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 95
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin 10 -max_utilization 95
 
 # setup repair on the global routes
 # both levels lose 50 to 100 ps from the tree to the global routes; buffer
