@@ -327,8 +327,6 @@ set ent_buffer [[lindex [[[$block findBTerm ent_clk] getNet] getITerms] 0] getIn
 set pin_box [[lindex [[$block findBTerm ent_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-# rows under the keep-out at the inner corner are passed over
-set blocked [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
 set nearest ""
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -336,10 +334,6 @@ foreach row [$block getRows] {
   set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[$ent_buffer getMaster] getWidth])}]
   set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
   set y [$box yMin]
-  set right [expr {$x + [[$ent_buffer getMaster] getWidth]}]
-  set top [expr {$y + [[$ent_buffer getMaster] getHeight]}]
-  if {[llength [lmap keep $blocked {expr {$x < [$keep xMax] && $right > [$keep xMin] && $y < [$keep yMax]
-      && $top > [$keep yMin] ? 1 : [continue]}}]]} continue
   set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
   if {$nearest eq "" || $gap < $nearest} {
     set nearest $gap

@@ -180,24 +180,44 @@ set test [concat [pins_matching *_rst_n] [pins_matching scan_en] [pins_matching 
 place_row $test M4 0.192 [expr {$height - 8 - [llength $inputs] * $west_pitch}] 0 -$west_pitch $flat
 source $::env(FLOW_DIR)/snap_pins.tcl
 
-# taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2
-
 # keep-out at the inner corner
 # the routes of the west notch pins come down the strip between the level
 # sram and the notch and meet the south notch pins' routes and the entropy
-# clock at the corner; on engine-r6 the level fifo packed the rows there to
+# clock at the corner. On engine-r6 the level fifo packed the rows there to
 # 50 to 80 % (10 to 27 % on release 1.0, which routed the corner clean) and
-# the router left 79 violations within 7 by 10 um of the corner. No cell
-# stands within the keep-out, so the lower layers there are free for those
-# routes
-set keep_west [expr {$corner_x - $::env(CORNER_KEEPOUT_WEST)}]
-set keep_east [expr {$corner_x + $::env(CORNER_KEEPOUT_EAST)}]
-set keep_south [expr {$leg - $::env(CORNER_KEEPOUT_SOUTH)}]
-set keep_north [expr {$leg + 2}]
-odb::dbBlockage_create $block [expr {round($keep_west * $dbu)}] [expr {round($keep_south * $dbu)}] \
-  [expr {round($keep_east * $dbu)}] [expr {round($keep_north * $dbu)}]
-puts [format "corner keep-out %.3f %.3f %.3f %.3f um" $keep_west $keep_south $keep_east $keep_north]
+# the router left 79 violations within 7 by 10 um of the corner. The rows are
+# cut back from a box at the corner, ahead of the taps, so that no cell stands
+# there and the lower layers are free for those routes
+set keep_west [expr {round(($corner_x - $::env(CORNER_KEEPOUT_WEST)) * $dbu)}]
+set keep_east [expr {round(($corner_x + $::env(CORNER_KEEPOUT_EAST)) * $dbu)}]
+set keep_south [expr {round(($leg - $::env(CORNER_KEEPOUT_SOUTH)) * $dbu)}]
+set keep_north [expr {round(($leg + 2) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_south || [$box yMin] >= $keep_north || [$box xMax] <= $keep_west || [$box xMin] >= $keep_east} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($keep_west - $x) / $pitch}]
+  set east_start [expr {$x + (($keep_east - $x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $pitch
+  }
+}
+puts [format "corner keep-out %.3f %.3f %.3f %.3f um" [expr {double($keep_west) / $dbu}] [expr {double($keep_south) / $dbu}] \
+  [expr {double($keep_east) / $dbu}] [expr {double($keep_north) / $dbu}]]
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
 
 write_db $out/2_floorplan.odb
