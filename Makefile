@@ -177,31 +177,31 @@ $(LANE)/5_2_route.hash: $(LANE)/5_1_global_route.odb FORCE
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
 	BUILD=$(LANE) $(LANE_DETAIL) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/5_2_route.log
 
-# post-route eco: setup repair by sizing and threshold swap on the extracted
-# routes, electrical repair, hold repair where the eco breaks it, and a new
-# route of the nets whose pins changed. The routed level is extracted in a
-# session of its own first. The stage is not part of the chain to the final
-# database: it routed clean on a copy of lane-r5, lane-r6 met timing without
-# it, and it has not been run on the top
+# post-route eco: repairs on the extracted routes, then a new route of the
+# nets whose pins changed and of the nets of the route's violations. The
+# routed level is extracted in a session of its own first. The lane's eco
+# (setup, electrical and hold repair) is not in its chain: it routed clean on
+# a copy of lane-r5, and lane-r6 met timing without it. The top's final
+# database is its eco's
 ECO_REPAIR_TNS ?= 0
 ECO_REPAIR_ITERATIONS ?= 10
 ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap
 ECO_SETTINGS := ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_ITERATIONS=$(ECO_REPAIR_ITERATIONS) ECO_REPAIR_SEQUENCE=$(ECO_REPAIR_SEQUENCE)
-LANE_ECO := $(LANE_DETAIL) $(ECO_SETTINGS)
+LANE_ECO := $(LANE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=timing
 lane-eco: $(LANE)/5_3_eco.odb
 
 $(LANE)/5_3_eco.hash: $(LANE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ECO)
+	@$(STAMP) $@ $(LANE)/5_2_route.odb $(LANE)/5_route_drc.rpt flow/eco.tcl flow/eco_sizing.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ECO)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.hash
 	BUILD=$(LANE) $(LANE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_extract.log
 	BUILD=$(LANE) $(LANE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_eco.log
 
 $(LANE)/6_final.hash: $(LANE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc
+	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- FINAL_SOURCE=5_2_route
 
 $(LANE)/6_final.odb: $(LANE)/6_final.hash
-	BUILD=$(LANE) SDC=constraints/dq_lane.sdc $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
+	BUILD=$(LANE) SDC=constraints/dq_lane.sdc FINAL_SOURCE=5_2_route $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
 
 # gds from the final def and the kit's cell layouts; the sram model has no layout
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -329,21 +329,26 @@ $(ENGINE)/5_2_route.hash: $(ENGINE)/5_1_global_route.odb FORCE
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_2_route.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_DETAIL) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ENGINE)/5_2_route.log
 
-ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS)
+# the top's eco sizes the drivers of the nets over a slew limit and routes
+# again the nets of the violations that the route stage left. Its timing
+# repair stays off, since on a copy of engine-r6 the electrical repair on
+# steiner estimates added 5,332 buffers for 36 pins over the limit
+ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=slew
 engine-eco: $(ENGINE)/5_3_eco.odb
 
 $(ENGINE)/5_3_eco.hash: $(ENGINE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ECO)
+	@$(STAMP) $@ $(ENGINE)/5_2_route.odb $(ENGINE)/5_route_drc.rpt flow/eco.tcl flow/eco_sizing.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ECO)
 
 $(ENGINE)/5_3_eco.odb: $(ENGINE)/5_3_eco.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/5_3_extract.log
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/5_3_eco.log
 
-$(ENGINE)/6_final.hash: $(ENGINE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc
+# the top's final database is the eco's
+$(ENGINE)/6_final.hash: $(ENGINE)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/5_3_eco.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- FINAL_SOURCE=5_3_eco
 
 $(ENGINE)/6_final.odb: $(ENGINE)/6_final.hash
-	BUILD=$(ENGINE) $(ENGINE_VIEWS) SDC=constraints/dq_engine.sdc $(OPENROAD) flow/final.tcl 2>&1 | tee $(ENGINE)/6_final.log
+	BUILD=$(ENGINE) $(ENGINE_VIEWS) SDC=constraints/dq_engine.sdc FINAL_SOURCE=5_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(ENGINE)/6_final.log
 
 build/engine/klayout.lyt: BLOCK_LEF_FILES = $(LANE)/dq_lane.lef
 

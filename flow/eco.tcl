@@ -165,32 +165,50 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# setup repair by sizing and threshold swap
-# the scan flops stay out of sizing. That was first done against DRT-1231,
-# whose cause was later found in stale wire ends (below), and the stage has
-# been routed clean only that way. Keep
-# ECO_REPAIR_TNS at 0 on the lane: the iteration bound then holds, while with
-# a share of the endpoints the repair ran on past it and through the later
-# phases at two or three iterations a minute, for under 1 ps of slack in 50
-repair_timing -setup -setup_margin 0 -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
-  -max_utilization 95 -sequence $::env(ECO_REPAIR_SEQUENCE) -phases LEGACY -skip_last_gasp -verbose
-puts "slvt share after setup repair [slvt_share $block]"
+# repairs
+# ECO_REPAIR timing repairs setup, slew and hold; slew only sizes the drivers
+# of the nets over a slew limit on the extracted wires
+if {$::env(ECO_REPAIR) eq "slew"} {
+  source $::env(FLOW_DIR)/eco_sizing.tcl
+  puts "slew violations on the extracted wires [sta::max_slew_violation_count]"
+  puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
+  puts "slew violations after sizing [sta::max_slew_violation_count]"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+} elseif {$::env(ECO_REPAIR) eq "timing"} {
+  # setup repair by sizing and threshold swap
+  # the scan flops stay out of sizing. That was first done against DRT-1231,
+  # whose cause was later found in stale wire ends (below), and the stage has
+  # been routed clean only that way. Keep
+  # ECO_REPAIR_TNS at 0 on the lane: the iteration bound then holds, while with
+  # a share of the endpoints the repair ran on past it and through the later
+  # phases at two or three iterations a minute, for under 1 ps of slack in 50
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
+    -max_utilization 95 -sequence $::env(ECO_REPAIR_SEQUENCE) -phases LEGACY -skip_last_gasp -verbose
+  puts "slvt share after setup repair [slvt_share $block]"
 
-# electrical repair
-# the weak drivers that cross the sram channel only show their slew on the
-# routed wires. Buffered nets are estimated from their steiner trees, since
-# the global routes read back from the routed database do not reach every pin
-# (RSZ-0074)
-est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 95
-puts "slew violations after electrical repair [sta::max_slew_violation_count]"
-report_worst_slack -max -digits 3
+  # electrical repair
+  # the weak drivers that cross the sram channel only show their slew on the
+  # routed wires. Buffered nets are estimated from their steiner trees, since
+  # the global routes read back from the routed database do not reach every pin
+  # (RSZ-0074), so the repair runs only where the extracted wires break a limit
+  set extracted_slew [sta::max_slew_violation_count]
+  puts "slew violations on the extracted wires $extracted_slew"
+  if {$extracted_slew > 0} {
+    est::set_parasitics_src placement
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 95
+    puts "slew violations after electrical repair [sta::max_slew_violation_count]"
+    report_worst_slack -max -digits 3
+  }
 
-# hold repair only where the eco broke hold
-report_worst_slack -min -digits 3
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-    -max_utilization 95 -verbose
+  # hold repair only where the eco broke hold
+  report_worst_slack -min -digits 3
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -max_utilization 95 -verbose
+  }
+} else {
+  utl::error FLW 73 "ECO_REPAIR is $::env(ECO_REPAIR), not timing or slew"
 }
 
 # legalize new and resized cells around the locked ones
@@ -248,7 +266,34 @@ foreach net [stale_access_nets $block] {
   incr stale
 }
 puts "nets with a stale pin access $stale"
-puts "nets to route [expr {$changed + $stale}]"
+
+# nets of the violations that the detailed route left
+# each held through the route's last iterations in a tile whose other routes
+# the router kept, so these nets lose their wires and are routed again from
+# their guides
+set file [open $out/5_route_drc.rpt]
+set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+close $file
+set violated 0
+foreach name $names {
+  set name [string range $name 4 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 71 "net $name of the route's violations is not in the database"
+  }
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 72 "net $name of the route's violations has no guides to route it again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr violated
+  }
+}
+puts "nets of the route's violations [llength $names], routed again $violated"
+puts "nets to route [expr {$changed + $stale + $violated}]"
 
 # detailed route
 # a stopped detailed_route leaves its partial routes and markers in the

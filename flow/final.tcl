@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/stage.tcl
-read_db $out/5_2_route.odb
+read_db $out/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
