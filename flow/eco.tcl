@@ -245,28 +245,6 @@ dict for {name places} [net_pins $block] {
 }
 puts "eco nets to route $changed"
 
-set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
-
-# pin access on the eco placement
-pin_access
-
-# routed wires that meet a pin off its access point
-# a routed wire is stored in pieces split at the router's worker edges. Read
-# back, a piece that starts on an edge and on a pin is taken as a connection to
-# that pin in the worker beyond the edge, and where that worker holds no access
-# point of the pin the first pass stops with DRT-1231. These nets lose their
-# wires and are routed again from their guides
-set stale 0
-foreach net [stale_access_nets $block] {
-  if {![llength [$net getGuides]]} {
-    utl::error FLW 70 "net [$net getName] has no guides to route it again"
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr stale
-}
-puts "nets with a stale pin access $stale"
-
 # nets of the violations that the detailed route left
 # each held through the route's last iterations in a tile whose other routes
 # the router kept, so these nets lose their wires and are routed again from
@@ -293,39 +271,67 @@ foreach name $names {
   }
 }
 puts "nets of the route's violations [llength $names], routed again $violated"
-puts "nets to route [expr {$changed + $stale + $violated}]"
 
-# detailed route
-# a stopped detailed_route leaves its partial routes and markers in the
-# router, and a second call in the same session starts from them. Those markers
-# are no longer seen by any worker and stay in the count, so pin_access
-# rebuilds the router from the database before each new attempt
-for {set attempt 1} {1} {incr attempt} {
-  set start [clock seconds]
-  utl::teeStringBegin
-  set failed [catch {detailed_route -no_pin_access -output_drc $out/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-  set log [utl::teeStringEnd]
-  puts "detailed route attempt $attempt took [expr {([clock seconds] - $start) / 60}] min"
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == 3} {
-    utl::error FLW 68 "eco detailed route failed: $message"
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "DRT-1231 at $pin, net [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
+
+# a database with no changed net and no violation is kept as routed
+set violations 0
+if {$changed + $violated == 0} {
+  puts "nets to route 0, detailed route skipped"
+} else {
+  # pin access on the eco placement
   pin_access
+
+  # routed wires that meet a pin off its access point
+  # a routed wire is stored in pieces split at the router's worker edges. Read
+  # back, a piece that starts on an edge and on a pin is taken as a connection to
+  # that pin in the worker beyond the edge, and where that worker holds no access
+  # point of the pin the first pass stops with DRT-1231. These nets lose their
+  # wires and are routed again from their guides
+  set stale 0
+  foreach net [stale_access_nets $block] {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 70 "net [$net getName] has no guides to route it again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+  puts "nets with a stale pin access $stale"
+  puts "nets to route [expr {$changed + $stale + $violated}]"
+
+  # detailed route
+  # a stopped detailed_route leaves its partial routes and markers in the
+  # router, and a second call in the same session starts from them. Those markers
+  # are no longer seen by any worker and stay in the count, so pin_access
+  # rebuilds the router from the database before each new attempt
+  for {set attempt 1} {1} {incr attempt} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -no_pin_access -output_drc $out/5_3_eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set log [utl::teeStringEnd]
+    puts "detailed route attempt $attempt took [expr {([clock seconds] - $start) / 60}] min"
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt == 3} {
+      utl::error FLW 68 "eco detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      puts "DRT-1231 at $pin, net [$net getName] is routed again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    pin_access
+  }
+  set violations [detailed_route_num_drvs]
+  puts "detailed route violations $violations"
 }
-set violations [detailed_route_num_drvs]
-puts "detailed route violations $violations"
 check_antennas
 
 # results
