@@ -329,10 +329,11 @@ $(ENGINE)/5_2_route.hash: $(ENGINE)/5_1_global_route.odb FORCE
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_2_route.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_DETAIL) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ENGINE)/5_2_route.log
 
-# the top's eco sizes the drivers of the nets over a slew limit and routes
-# again the nets of the violations that the route stage left. Its timing
-# repair stays off, since on a copy of engine-r6 the electrical repair on
-# steiner estimates added 5,332 buffers for 36 pins over the limit
+# the top's eco sizes the drivers of the nets over a slew limit, repairs hold
+# within the route stage's margin, and routes again the nets of the
+# violations that the route stage left. Its buffering electrical repair stays
+# off, since on a copy of engine-r6 the repair on steiner estimates added
+# 5,332 buffers for 36 pins over the limit
 ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=slew
 engine-eco: $(ENGINE)/5_3_eco.odb
 
@@ -377,6 +378,10 @@ UNITS_PICTURE ?= $(ENGINE)/units.png
 engine-picture: $(UNITS_PICTURE)
 $(UNITS_PICTURE): $(ENGINE)/6_final.def $(LANE)/6_final.def scripts/engine_picture.py
 	$(PYTHON_EXE) scripts/engine_picture.py $(ENGINE)/6_final.def $(LANE)/6_final.def $@ $(PICTURE_LEFS)
+
+# the top's inner corner, where the notch pins of both edges meet
+build/engine/corner.png: build/engine/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(ASAP7)/KLayout/asap7.lyp $@ 800 326 159 344 177
 
 build/%/routed.png: build/%/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(ASAP7)/KLayout/asap7.lyp $@ 1000

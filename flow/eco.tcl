@@ -174,7 +174,20 @@ if {$::env(ECO_REPAIR) eq "slew"} {
   puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
   puts "slew violations after sizing [sta::max_slew_violation_count]"
   report_worst_slack -max -digits 3
+
+  # hold repair within the margin
+  # the top's routes took hold at the sram inputs 13 ps below the route
+  # stage's figure (engine-e7), and sign-off read hold 7 ps below the eco's
+  # extracted figure on engine-r6, so the margin of the route stage applies
+  # again. New buffers' nets are estimated from their steiner trees
   report_worst_slack -min -digits 3
+  if {[sta::worst_slack_cmd min] < $::env(HOLD_MARGIN) * 1e-12} {
+    est::set_parasitics_src placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -max_utilization 95 -verbose
+    report_worst_slack -min -digits 3
+    report_worst_slack -max -digits 3
+  }
 } elseif {$::env(ECO_REPAIR) eq "timing"} {
   # setup repair by sizing and threshold swap
   # the scan flops stay out of sizing. That was first done against DRT-1231,
