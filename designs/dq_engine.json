@@ -69,6 +69,7 @@
       "+test=backpressure +seed=1",
       "+test=slots",
       "+test=extremes",
+      "+test=small_levels",
       "+test=reset_core +seed=1",
       "+test=reset_ent +seed=2",
       "+test=reset_both +seed=3"

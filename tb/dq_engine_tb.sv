@@ -810,7 +810,7 @@ module dq_engine_tb;
     case (test_name)
       "workload": run_workload();
       "mixed": run_mixed();
-      "shapes", "masks", "slots", "extremes", "review": run_plain(test_name);
+      "shapes", "masks", "slots", "extremes", "small_levels", "review": run_plain(test_name);
       "backpressure": run_backpressure();
       "reset_core": run_reset_core(0);
       "reset_both": run_reset_core(1);

@@ -484,6 +484,21 @@ def limit_snapshot(stream, slot):
     return [dq.field_of(beat, 0, 64) for beat in beats]
 
 
+def small_levels():
+    stream = Stream("small_levels", 1111)
+    stream.snapshot(7)
+
+    # t equals the magnitude at unity scale and stays below 64. At the top distortion scale the survivor
+    # compares then see cost differences of a few thousand, which the low carries of the carry-save
+    # compare decide. Each unit enables one lane, so that the lane's result reaches the ports.
+    quantizer = 16384, 14, 65535
+    for lane in range(4):
+        for width, chroma in ((8, 0), (4, 1), (8, 1), (4, 0)) * 2:
+            values = stream.spread(width * width, 1, 64, 0.25)
+            stream.lane_unit(width, width, chroma, 7, lane, values, quantizer)
+    return [stream]
+
+
 def resets(name, seed):
     streams = []
     for part, slots in (("a", (0, 3)), ("b", (3, 6))):
@@ -569,6 +584,7 @@ SCENARIOS = [
     ("backpressure", backpressure),
     ("slots", slots),
     ("extremes", extremes),
+    ("small_levels", small_levels),
     ("reset_core", lambda: resets("reset_core", 808)),
     ("reset_ent", lambda: resets("reset_ent", 818)),
     ("reset_both", lambda: resets("reset_both", 828)),
