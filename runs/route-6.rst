@@ -71,10 +71,11 @@ clock slew over 60 ps                    34 pins, worst 110.7 ps       6 pins, w
 top trunk segments below M6 over 2 um    23, worst 6.92 um             27, worst 27.73 um on M5
 SLVT share (lane, top, engine)           22.4, 16.2, 21.9 %            23.9, 16.5, 23.3 %
 channels                                 8.016 and 18.108 um           8.016 and 18.108 um
+scan check, all 20 chains                passes                        passes, 41,619 flops
 scan-port netlist check                  passes                        passes
 four-state simulation                    passes                        passes
 =======================================  ============================  ============================
 
-The worst clock pins are the clock pins of the SRAMs ``u_level_buffer/u_lvl0/u_ram`` (110.3 ps at SS) and ``u_context_store/u_ctx0/u_ram`` (101.2 ps), and the flat skew runs from ``u_level_buffer/write_levels[60]_reg`` to the latter SRAM, so the far register leaves of release 1.0 are gone and the SRAM taps are the next cause. The top's scan shift simulation was still running when this record was written and is not reported. An engine-level mutant in the lane's carry-save compare (bit 14 of ``b & c`` stuck at 0 in ``dq_lane_acs``) survives the top's benches, and no better test has been written for it yet. The top's detailed route was not run to its default of 24 iterations, and the ECO stage was not run on it.
+The worst clock pins are the clock pins of the SRAMs ``u_level_buffer/u_lvl0/u_ram`` (110.3 ps at SS) and ``u_context_store/u_ctx0/u_ram`` (101.2 ps), and the flat skew runs from ``u_level_buffer/write_levels[60]_reg`` to the latter SRAM, so the far register leaves of release 1.0 are gone and the SRAM taps are the next cause. The top's scan check (``make own-scan LEVEL=engine``) did not finish in the session of the build and was run again later on the same netlists: it passes, with all 20 chains (41,619 scan flops, 2,619 shift cycles) shifting through with the lane segments, every clock gate, scan flop and lane taking ``scan_en``, and random scan inputs changing no output in 800 functional core cycles after reset. An engine-level mutant in the lane's carry-save compare (bit 14 of ``b & c`` stuck at 0 in ``dq_lane_acs``) survives the top's benches, and no better test has been written for it yet. The top's detailed route was not run to its default of 24 iterations, and the ECO stage was not run on it.
 
 .. image:: dq_engine_r6_units.png
