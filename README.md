@@ -3,9 +3,9 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of engine-r6, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r6_units.png)
+![routed engine of engine-e7, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_e7_units.png)
 
-The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, once the pending row of its setup, which no longer covered a miss, was removed (a004dad). The top, `dq_engine`, is not signed off. On engine-r6 it meets setup (+0.049 ns) and hold (+0.003 ns at FF) in sign-off and in flat timing at every corner and mode, and its rtl, crossings, DRC deck, IR and benches pass. It fails on 79 router violations and 10 LVS shorts in one box at the inner corner of the L, its detailed route having been bounded at 6 iterations (b2101b4), and on slew at two SRAM clock pins (runs/route-6.rst, signoff/pending).
+The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, and the lane rebuilt from a clean checkout of 9f02fbf (lane-r7) came out identical, with the same sign-off figures. The top, `dq_engine`, is not signed off yet. engine-r6 missed on 79 router violations and 10 LVS shorts at the inner corner of the L and on slew at two SRAM clock pins. On engine-e7 (runs/route-7.rst) the rows at the inner corner are cut back and the SRAM leaves are clocked at their pins, and the detailed route ended with no violation. The ECO stage, now the last step before the top's final database, then sized 2 drivers over the slew limit, added 53 hold buffers where the extracted routes read hold -7.0 ps at FF, and routed the changed nets again. Sign-off of engine-e7 read SIGNOFF PASS for `dq_engine`, with 29 checks passed: setup +0.017 ns at SS, hold +0.009 ns at FF, no slew pin over its limit, no router violation, LVS and the DRC deck clean, and IR 0.87 %. The project's own clock checks still miss at the top (flat skew 128.7 ps at SS, one clock pin at 77.5 ps, trunk segments below M6), and engine-e7 was built on lane-r6's views in a seeded build folder, so no single `make -k signoff` from a clean checkout has shown both levels passing yet.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -33,21 +33,26 @@ Builds after the release moved these figures. lane-r6 and engine-r6 are one clea
 | top hold on the global routes | | +0.009 ns | engine-e5 |
 | top setup and hold on the global routes, on lane-r6's views | | +0.003 ns, +0.009 ns | engine-r6 |
 | worst top clock slew, release tree on placement parasitics | 110.8 ps | 37.3 ps with the far leaves split | runs/engine-route-4.rst |
+| top sign-off | FAIL (record and release) | SIGNOFF PASS, 29 checks | engine-e7, runs/route-7.rst |
+| top router violations | 2 (M7, beside core_clk); 79 on engine-r6 | 0 after the detailed route, with the rows cut back at the inner corner | engine-e7, runs/route-7.rst |
+| top SRAM clock arrival on placement parasitics, against the top's registers | 445 to 489 ps against 419 ps (engine-r6) | 412 to 441 ps against 420 ps | engine-e7 |
+| top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO | engine-e7 |
+| mutant survivors in the lane's carry-save compare | bit 14 of b & c survives at the engine | shown unreachable; bit 11 of the same term caught in every lane by the bench run `small_levels` | runs/mutants.rst |
 
-The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is now bounded at 6 iterations.
+The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is bounded at 6 iterations. The 79 lay at the inner corner of the L, where the level FIFO had filled the rows that the notch pins' routes pass, and the floorplan now cuts the rows back from a box of 14 by 6 um there (51fcedb). The clock tree stage's leaf split had moved the top SRAMs' leaf buffers to the SRAMs' origins, up to 62 um from their clock pins, and now measures a macro at its clock pin (9f02fbf).
 
 Targets and results
 -------------------
 
-Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record`, on release 1.0 (commit 9be0e75) and on the clean build of 8394032 (lane-r6 and engine-r6, runs/route-6.rst), and own checks from the same builds. The SRAM has a typical view only, so every figure that depends on it is an estimate.
+Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record`, on release 1.0 (commit 9be0e75), on the clean build of 8394032 for the lane (lane-r6, runs/route-6.rst, which lane-r7 repeated exactly), and on engine-e7 for the top (runs/route-7.rst), and own checks from the same builds. The figures of engine-r6 are in its record. The SRAM has a typical view only, so every figure that depends on it is an estimate.
 
-| Target | Limit | Release 1.0 | lane-r6, engine-r6 | Source |
+| Target | Limit | Release 1.0 | lane-r6, engine-e7 | Source |
 | --- | --- | --- | --- | --- |
 | throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | 258.26 | bench `workload` |
 | decision latency | 20 core cycles | 18 | 18 | bench |
 | 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | 6,436 and 6,525 | bench `mixed` |
 | coverage, lines and branches | 90 % | 100 % and 100 % at both levels | 100 % and 100 % at both levels | sign-off |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14, engine 27 and 19; one engine survivor in the lane's carry-save compare | sign-off |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14, engine 27 and 19 on 8f04821; the engine survivor in the lane's carry-save compare is unreachable (runs/mutants.rst) | sign-off |
 | lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | 76,261 synthesized, 71,293 counted by sign-off | sign-off |
 | lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | +0.016 ns, in the add-compare-select loop | sign-off |
 | lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | +0.008 ns at FF, passes at SS, TT and FF | sign-off |
@@ -58,21 +63,21 @@ Timing is at the SS corner with the specification's derates and 40 ps of setup u
 | lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | pass, 0.32 % | sign-off |
 | lane power, workload | | 38.1 mW | 38.2 mW | sign-off |
 | lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst, runs/route-6.rst |
-| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | +0.049 ns | sign-off |
-| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | +0.003 ns at FF, passes at SS, TT and FF | sign-off |
-| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | passes, setup +16.0 ps at SS, hold +3.9 ps at FF | own flat check |
-| flat clock insertion from core_clk | 595 ps | 455.9 ps | 482.4 ps | own flat clock check |
-| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | 120.0 ps at SS, 104.5 ps at TT, 97.7 ps at FF | own flat clock check |
-| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | 6 pins over at SS, worst 110.3 ps at the clock pin of an SRAM in u_level_buffer | own flat clock check |
-| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | 27 segments below M6 over 2 um, worst 27.73 um on M5 | own wire check |
-| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | 36 pins over at SS (3 at TT, 2 at FF), worst 110.3 ps (SRAM clock pins) | sign-off |
-| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | 0.95 % on VDD, 0.81 % on VSS | sign-off |
-| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | 79 router violations and 10 LVS shorts at the inner corner of the L; deck passes | sign-off |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | +0.017 ns at SS | sign-off |
+| engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | +0.009 ns at FF, passes at SS, TT and FF | sign-off |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | passes, setup +16.0 ps at SS, hold +7.7 ps at FF | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | 484.1 ps | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | 128.7 ps at SS, 104.3 ps at TT, 92.7 ps at FF | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | 1 pin over at SS, TT and FF, a split leaf buffer's input at 77.5 ps at SS; every SRAM and lane clock pin passes | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | 47 segments below M6 over 2 um, worst 11.22 um on M4 | own wire check |
+| engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | none over at SS, TT or FF | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | 0.87 % | sign-off |
+| top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | no router violation; LVS and deck pass | sign-off |
 | engine power | | 181.6 mW | 182.0 mW | sign-off |
-| engine sign-off | SIGNOFF PASS | FAIL (record and release) | FAIL on routing and LVS, electrical open | runs/release-1.0.rst, runs/route-6.rst |
-| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | lane passes; top not finished in this build's session | own scan check |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | SIGNOFF PASS, 29 checks (engine-e7) | runs/release-1.0.rst, runs/route-7.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | passes, 41,619 flops in 2,619 shift cycles, with the functional phase (engine-e7) | own scan check |
 | scan-port netlist check | pass | passes at both levels | passes | own check |
-| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | lane 23.9 %, top 16.5 %, engine 23.3 % | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | lane 23.9 %, top 16.7 %, engine 23.2 % | own check |
 | channels | 8.016 and 18.1 um | 8.016 and 18.108 um | 8.016 and 18.108 um | own channel check |
 | lane utilization, cells over core less SRAMs | 55 % | 54.7 % | 54.0 % | own check |
 | four-state simulation | pass | passes | passes | own check |
@@ -112,7 +117,7 @@ Full build and sign-off
 
     make -k signoff
 
-It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). On the clean build of 8394032 the lane took about 55 minutes from synthesis to its views, and its sign-off 16 minutes. A post-route ECO stage (`make lane-eco`, `make engine-eco`: setup repair by sizing and threshold swap on the extracted routes, electrical repair, and a new route of the nets that changed) is written but not in the chain to the final database. It routed clean on a copy of lane-r5 (runs/lane-eco-2.rst), lane-r6 met timing without it, and it has not been run on the top. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
+It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). On the clean build of 8394032 the lane took about 55 minutes from synthesis to its views, and its sign-off 16 minutes. A post-route ECO stage (`make lane-eco`, `make engine-eco`) extracts the routed database, repairs on the extracted wires and routes again the nets that changed, the nets with stale pin ends and the nets of any violation that the detailed route left. At the top it sizes the drivers of nets over a slew limit and repairs hold within the route stage's margin, and it is the last step before the final database; on engine-e7 its route took 41 minutes at 8 threads, and it should run with no other large session beside it, since the kernel stopped one such session for memory right after its route. In the lane it repairs setup, slew and hold and stays out of the chain: it routed clean on a copy of lane-r5 (runs/lane-eco-2.rst), and lane-r6 met timing without it. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
 
 Hand-off views
 --------------
@@ -139,16 +144,16 @@ Open items
 
 Closed on release 1.0: the full RTL, frozen; coverage of every line and branch at both levels; both levels rebuilt from a clean clone through scan, scripted clock trees, routing with no overflow, fill and GDS; the lane's hold, clock skew, port skew and clock slew; the lane's DRC deck, LVS and IR; the top's IR (0.87 %), DRC deck, LVS, equivalence, gate simulation and benches; the hand-off views with every check passing.
 
-Closed on lane-r6 and engine-r6, the clean build of 8394032: the lane's setup (+0.016 ns at SS, in the add-compare-select loop), its data slew and with them the lane's SIGNOFF PASS; the top's setup, hold, rtl check, crossings and the M7 spacing beside core_clk.
+Closed on lane-r6 and engine-r6, the clean build of 8394032: the lane's setup (+0.016 ns at SS, in the add-compare-select loop), its data slew and with them the lane's SIGNOFF PASS; the top's setup, hold, rtl check, crossings and the M7 spacing beside core_clk; the top's scan check on all 20 chains.
+
+Closed on engine-e7: the top's router violations at the inner corner (0 after the detailed route) and the slew at the SRAM clock pins (the leaf buffers stand at the pins). With them the top's sign-off read SIGNOFF PASS, and its routing, LVS and slew rows are gone from signoff/pending.
 
 Open (each with its figure in signoff/pending):
 
-- The top's routing and LVS: 79 router violations and 10 shorts on engine-r6, all in one box of 7.4 by 9.7 um at the inner corner of the L, among the level FIFO's gated entry clock, its data nets and the lvl_data pins on the notch. The detailed route held 2 violations from the 9th to the 64th iteration on release 1.0 and 4 from the 15th on engine-e5, and is bounded at 6 iterations since b2101b4. The cause at that corner is not yet found.
-- Slew at two SRAM clock pins at the top, 110.3 ps at u_level_buffer/u_lvl0/u_ram and 101.2 ps at u_context_store/u_ctx0/u_ram at SS, with 36 data pins over 90 ps at SS in sign-off. The far register leaves of release 1.0 are gone since the leaf split (fc3cdb2).
-- Flat clock skew 120.0 ps at SS and 104.5 ps at TT against 100 ps on engine-r6, from u_level_buffer/write_levels[60]_reg to the clock pin of u_context_store's SRAM (129.1 ps on release 1.0).
-- Setup and hold at the top are met on engine-r6 in sign-off (+0.049 ns, +0.003 ns at FF) and in flat timing at every corner and mode. The top's scan shift simulation was not finished on that build.
-- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r6) and below M6 at the top (27, worst 27.73 um on M5 on engine-r6). The global router put 34 lane trunk wires on M4. Routing the trunk nets alone on M5 and M6 left 4 (worst 3.34 um) in a trial that waits for a full build (runs/lane-trunk-1.rst).
-- A mutant in the lane's carry-save compare (bit 14 of b & c stuck at 0 in dq_lane_acs) survives the top's benches on engine-r6, and no better test has been written for it yet.
+- Flat clock skew 128.7 ps at SS and 104.3 ps at TT against 100 ps on engine-e7, from u_level_buffer/write_levels[60]_reg (355.4 ps) to u_lane_pipe/lane_trace_start[3]_reg (484.1 ps); 120.0 ps at SS on engine-r6, where the late end was an SRAM clock pin.
+- Clock slew at one top clock pin on engine-e7, the input of a leaf buffer copy made by the far-leaf split (77.5 ps at SS, 70.7 ps at FF), whose input net runs from the original buffer to its part's centre.
+- Short trunk segments below M5 in the lane (12, worst 8.66 um on lane-r6) and below M6 at the top (47, worst 11.22 um on M4 on engine-e7). The global router put 34 lane trunk wires on M4. Routing the trunk nets alone on M5 and M6 left 4 (worst 3.34 um) in a trial that waits for a full build (runs/lane-trunk-1.rst).
+- engine-e7 was routed on lane-r6's views in a build folder seeded with them, not from an empty folder, although lane-r7, the lane of a clean checkout of the same commits, is identical to lane-r6. No single `make -k signoff` from a clean checkout has given these figures yet.
+- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304).
-- The post-route ECO stage routed clean on a copy of lane-r5 once stale wire ends were routed again (runs/lane-eco-2.rst), and left one path 0.6 ps short. It is not in the chain to the final database and has not been run on the top.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
