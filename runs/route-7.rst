@@ -1,7 +1,7 @@
 The top's inner corner, SRAM clocks and ECO: engine-e7
 ======================================================
 
-engine-e7 is the top placed and routed on lane-r6's views with the changes of 9f02fbf and 51fcedb, at 8 threads, and its final database is taken from the ECO stage (d676d64, 471ef39 and 9c8d371). The lane was rebuilt from the same commits as lane-r7, from a clean checkout into an empty build folder, and came out identical to lane-r6: its views and its final netlist have the same checksums, and its sign-off read SIGNOFF PASS with 28 checks. engine-e7 therefore stands for the top of a clean build of those commits, although it was not itself started from an empty folder.
+engine-e7 is the top placed and routed on lane-r6's views with the changes of 9f02fbf and 51fcedb, at 8 threads, and its final database is taken from the ECO stage (d676d64, 471ef39 and 9c8d371). The lane was rebuilt from the same commits as lane-r7, from a clean checkout into an empty build folder, and came out identical to lane-r6: its views and its final netlist have the same checksums, and its sign-off read SIGNOFF PASS with 28 checks. engine-e7 started from engine-r6's synthesized netlist (same RTL and synthesis script, so its synthesis stamp matched) and lane-r6's views and databases, so it stands for the top of a clean build of those commits, although it was not itself started from an empty folder.
 
 Inner corner
 ------------
@@ -83,4 +83,4 @@ The flat skew now runs from ``u_level_buffer/write_levels[60]_reg`` (355.4 ps at
 Not run
 -------
 
-The build of the same commits with a slew margin of 10 % at the top (6d8a21e) was started beside engine-e7 and stopped at its clock tree stage for time; its lane part is lane-r7. engine-e7 was not run from an empty build folder, so no single ``make -k signoff`` from a clean checkout gave these figures.
+A build of the same commits with a slew margin of 10 % at the top's route stage was started beside engine-e7 from a clean checkout and stopped at its clock tree stage for time; its lane part is lane-r7. engine-e7 was not run from an empty build folder, so no single ``make -k signoff`` from a clean checkout gave these figures.
