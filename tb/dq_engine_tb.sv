@@ -341,7 +341,12 @@ module dq_engine_tb;
     int latency;
 
     last_progress = core_cycle;
-    if (stream == null || unit >= stream.units()) fail($sformatf("unexpected decision %h", dec_data));
+    // this null guard, like those in watch_latency, core_drive and level_beat, is an if
+    // of its own: Verilator may turn a && or || whose right side looks cheap into a
+    // bitwise operator and so dereference the null handle, which stopped the workload
+    // run of one coverage build of the bench
+    if (stream == null) fail($sformatf("unexpected decision %h", dec_data));
+    else if (unit >= stream.units()) fail($sformatf("unexpected decision %h", dec_data));
     if (dec_data !== stream.decisions[unit]) begin
       fail($sformatf("%s decision %0d (tag %0d): got %h, expected %h", stream.name, unit, stream.tag[unit],
                      dec_data, stream.decisions[unit]));
@@ -358,7 +363,8 @@ module dq_engine_tb;
   task automatic watch_latency();
     Stream stream = decision_stream;
     int accepted;
-    if (!latency_watch || stream == null || decision_next >= stream.units()) return;
+    if (!latency_watch || stream == null) return;
+    if (decision_next >= stream.units()) return;
     accepted = stream.accept_cycle[stream.last_line[decision_next]];
     if (accepted >= 0 && core_cycle - accepted > LATENCY_LIMIT) begin
       fail($sformatf("%s decision %0d missing %0d cycles after its last coefficient beat", stream.name, decision_next, LATENCY_LIMIT));
@@ -391,6 +397,7 @@ module dq_engine_tb;
 
   task automatic core_drive(bit accepted);
     bit switched = 0;
+    bit send_ready;
 
     if (core_reset_request) begin
       core_reset_request = 0;
@@ -423,7 +430,9 @@ module dq_engine_tb;
       in_valid = 1'b1;
       in_data = send_stream.beats[0];
     end else if (!in_valid || accepted) begin
-      if (send_stream != null && send_index < send_stream.beats.size() && !core_random.percent(gap_percent)) begin
+      send_ready = 0;
+      if (send_stream != null) send_ready = send_index < send_stream.beats.size();
+      if (send_ready && !core_random.percent(gap_percent)) begin
         in_valid = 1'b1;
         in_data = send_stream.beats[send_index];
       end else begin
@@ -506,13 +515,15 @@ module dq_engine_tb;
       if (unit_open) begin
         fail($sformatf("%s level unit %0d was cut without its end beat", level_stream.name, level_positions[0]));
       end
-      if (level_next != null && (old_traffic_closed || level_next.accept_cycle[0] >= 0)) begin
-        level_stream = level_next;
-        level_next = null;
-        level_positions = '{0};
-        abort_allowed = 0;
-        old_traffic_closed = 0;
-        skip_allowed = 0;
+      if (level_next != null) begin
+        if (old_traffic_closed || level_next.accept_cycle[0] >= 0) begin
+          level_stream = level_next;
+          level_next = null;
+          level_positions = '{0};
+          abort_allowed = 0;
+          old_traffic_closed = 0;
+          skip_allowed = 0;
+        end
       end
       unit_open = 1;
       unit_beats.delete();
