@@ -166,7 +166,7 @@ lane-route: $(LANE)/5_2_route.odb
 lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 
 $(LANE)/5_route.hash: $(LANE)/5_cts.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_cts.odb flow/route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ROUTE)
+	@$(STAMP) $@ $(LANE)/5_cts.odb flow/route.tcl flow/clock_trunk_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ROUTE)
 
 $(LANE)/5_1_global_route.odb: $(LANE)/5_route.hash
 	BUILD=$(LANE) $(LANE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LANE)/5_route.log
@@ -283,7 +283,7 @@ ENGINE_CLOCK := CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 CLOCK_ROOT_BUFFER=BUFx12f_A
   CLOCK_PORTS='core_clk ent_clk' CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' HOLD_MARGIN=10 \
   CLOCK_TRUNK_SCRIPT=clock_trunk_engine.tcl CLOCK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TAP_BUFFER=BUFx8_ASAP7_75t_SL \
-  CLOCK_TRUNK_SPAN=100 CLOCK_GATE_CELL=ICGx2_ASAP7_75t_R CLOCK_TOP_LEAF_DELAY=75 CLOCK_GATE_LEAF_DELAY=85 \
+  CLOCK_TRUNK_SPAN=100 CLOCK_TRIM_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_TRIM_STEP=15 CLOCK_TRIM_ROUNDS=6 CLOCK_TRIM_OFFSET=20 CLOCK_GATE_CELL=ICGx2_ASAP7_75t_R CLOCK_TOP_LEAF_DELAY=75 CLOCK_GATE_LEAF_DELAY=85 \
   LANE_CLOCK_SCALE=$(LANE_CLOCK_SCALE)
 ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # the top's only hot spot is its decision pin row at the channel foot, which
@@ -318,7 +318,7 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_CTS_REPAIR) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(ENGINE)/5_cts.log
 
 $(ENGINE)/5_route.hash: $(ENGINE)/5_cts.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/5_cts.odb flow/route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ROUTE)
+	@$(STAMP) $@ $(ENGINE)/5_cts.odb flow/route.tcl flow/clock_trunk_route.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_engine.sdc -- $(ENGINE_ROUTE)
 
 $(ENGINE)/5_1_global_route.odb: $(ENGINE)/5_route.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_ROUTE) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/5_route.log

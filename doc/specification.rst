@@ -92,11 +92,11 @@ top, port to its own registers and SRAMs       at most 460 ps  taps from the hub
 
 Skew is at most 100 ps flat. The lane aims at 50 ps inside itself, so that the spread between the four lane pins and the window of the top's own registers can take the rest.
 
-Inside the lane, a BUFx16f at the clock pin drives a buffered H: a BUFx16f at the lane's middle, one in each half, one in each quadrant and one in each cell of a 4 by 4 grid. Each cell buffer drives the cell's taps (BUFx16f), and a tap drives at most 10 loads. The loads are clock gates, a BUFx16f for each SRAM at its clock pin and a BUFx16f for each group of ungated registers. Every clock gate is copied for each group of at most 16 of its registers in one grid cell, taken in 4 um bands, and each copy stands at its group, takes the gate's enable and drives the group directly. Every register and SRAM is therefore exactly seven cells below the pin (pin buffer, middle, half, quadrant, cell, tap, then gate or buffer), and no tree builder or delay buffer is involved. The copies are ICGx5. With ICGx4, a leaf of 16 registers reached 61.1 ps at SS after routing (lane-r3), and ICGx5 lowers the worst register clock pin at the tree stage from 58.2 to 50.0 ps on placement parasitics. The trunk nets run on M5 and M6 with double spacing (a non-default rule), and every clock net of the lane keeps M5 and M6 as its layers.
+Inside the lane, a BUFx16f at the clock pin drives a buffered H: a BUFx16f at the lane's middle, one in each half, one in each quadrant and one in each cell of a 4 by 4 grid. Each cell buffer drives the cell's taps (BUFx16f), and a tap drives at most 10 loads. The loads are clock gates, a BUFx16f for each SRAM at its clock pin and a BUFx16f for each group of ungated registers. Every clock gate is copied for each group of at most 16 of its registers in one grid cell, taken in 4 um bands, and each copy stands at its group, takes the gate's enable and drives the group directly. Every register and SRAM is therefore exactly seven cells below the pin (pin buffer, middle, half, quadrant, cell, tap, then gate or buffer), and no tree builder or delay buffer is involved. The copies are ICGx5. With ICGx4, a leaf of 16 registers reached 61.1 ps at SS after routing (lane-r3), and ICGx5 lowers the worst register clock pin at the tree stage from 58.2 to 50.0 ps on placement parasitics. The trunk nets run on M5 and M6 with double spacing (a non-default rule), and every clock net of the lane keeps M5 and M6 as its layers. The global router holds clock nets to their layers only while it clears overflow, so at both levels the route stage routes the trunk nets (every clock net that drives a buffer, a gate or a lane) once more on their own, with the clock layers as the only routing layers, and puts these routes and their guides in place of theirs in the full route; only the via stacks at the pins stay below the clock layers. The stage stops if a trunk net keeps a wire below them.
 
 The lane's clock pin is driven by a BUFx8 tap of the top within 2 um of the pin, and the lane's constraints and sign-off configuration give its clock port that driver.
 
-At the top, the port buffer stands at the south ``core_clk`` pin and a repeater chain runs north on M7 in the channel between lanes 1 and 2 to a hub in the top channel. From the hub a balanced H runs along the top channel on M6 and M7 to a tap beside each lane's clock pin, so the four lane pins see the same arrival. The top's own registers and SRAMs hang from their own taps of the hub, through a tree whose depth brings them to the lanes' registers' arrival (the lane pin arrival plus the lane's clock-tree path in its timing view). ``ent_clk`` has its own short tree at the inner corner, where the level FIFO's read side and the level stream registers stand.
+At the top, the port buffer stands at the south ``core_clk`` pin and a repeater chain runs north on M7 in the channel between lanes 1 and 2 to a hub in the top channel. From the hub a balanced H runs along the top channel on M6 and M7 to a tap beside each lane's clock pin, so the four lane pins see the same arrival. The top's own registers hang from their own taps of the hub, through a tree whose depth brings them to the lanes' registers' arrival (the lane pin arrival plus the lane's clock-tree path in its timing view). Each top SRAM has a leaf buffer of its own at its clock pin, beside the register tap nearest to it, since an SRAM on a register tap makes the tree builder put that tap's registers a level deeper. After the tree, a trim balances the groups: each register tap, clock gate copy and SRAM leaf whose sinks arrive on average more than half a buffer early against a target gets one more buffer at its root, round by round on placement parasitics, and each lane gets one ahead of its tap in the same way. The target lies a fixed offset above the lanes' mean before the trim, chosen from the difference between placement parasitics and the routed layout's flat timing on an earlier build. The buffers ahead of the lane taps move the lane pins later than the 200 ps of the table above; the table's budgets plan the split, and the limits that the checks apply are the 595 ps insertion and 100 ps skew. ``ent_clk`` has its own short tree at the inner corner, where the level FIFO's read side and the level stream registers stand.
 
 Timing exceptions
 -----------------

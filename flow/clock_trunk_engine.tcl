@@ -146,6 +146,7 @@ lassign [location_um [$port_buffer findITerm Y]] foot port_y
 set lane_pins {}
 set registers {}
 set gates {}
+set srams {}
 foreach iterm [input_sinks $root] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -153,6 +154,8 @@ foreach iterm [input_sinks $root] {
     dict set lane_pins [$inst getName] $iterm
   } elseif {[string match ICG* $master]} {
     lappend gates $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend srams $iterm
   } else {
     lappend registers [list $iterm {*}[location_um $iterm]]
   }
@@ -243,9 +246,9 @@ set gate_clock [odb::dbNet_create $block core_clk_gate_clocks]
 move_sinks [lmap member $gate_members {lindex $member 0}] $gate_clock
 
 # top trees
-# registers and srams hang below a middle buffer and five levels of halves
-# split by count, whose 32 ends are the taps, and the gate copies below four
-# levels of their own, so that a gate copy stands where a tap would
+# registers hang below a middle buffer and five levels of halves split by
+# count, whose 32 ends are the taps, and the gate copies below four levels of
+# their own, so that a gate copy stands where a tap would
 # the lane view carries no derates, and its registers arrive later in flat
 # timing than its clock-tree path says, so the path is scaled by what the
 # lane's own layout measured
@@ -262,6 +265,7 @@ foreach tree {registers gates} members [list $registers $gate_members] depth {5 
   set leaves [split_tree core_clk_$tree $middle $members $depth]
   if {$tree eq "registers"} {
     lappend leaf_nets {*}$leaves
+    set leaves_of_registers $leaves
     set sinks [lmap net $leaves {string cat [string range [$net getName] 0 end-4] /A}]
   } else {
     lappend trunk_nets {*}$leaves
@@ -270,6 +274,26 @@ foreach tree {registers gates} members [list $registers $gate_members] depth {5 
   dict set branches $tree [list $middle_point [[$block findInst core_clk_$tree] findITerm A] $sinks $start]
 }
 odb::dbNet_destroy $gate_clock
+
+# srams
+# an sram on a register tap makes the tree builder put that tap's registers
+# behind a buffer of their own (clkbuf_regs), a level deeper than the other
+# taps: on engine-e7 the registers of the two taps that held srams arrived at
+# up to 484 ps against 397 to 447 ps elsewhere at SS. Each sram gets a leaf
+# buffer of its own at its clock pin instead, beside the register tap nearest
+# to it, and the trim after the tree brings its arrival to the target
+set register_taps [lmap net $leaves_of_registers {$net getName}]
+foreach sram $srams {
+  set pin [location_um $sram]
+  set nearest [lindex [lsort -real -index 0 [lmap name $register_taps {
+    list [distance [driver_location [$block findNet $name]] $pin] $name}]] 0 1]
+  set tap [$block findInst [string range $nearest 0 end-4]]
+  set name core_clk_sram_[string map {/ _} [[$sram getInst] getName]]
+  set net [add_buffer $name $::env(CLOCK_ROOT_BUFFER) {*}$pin [[$tap findITerm A] getNet]]
+  move_sinks [list $sram] $net
+  lappend leaf_nets $net
+  puts "core_clk: [[$sram getInst] getName] clocked from $name beside [$tap getName]"
+}
 
 dict for {tree branch} $branches {
   lassign $branch middle_point middle_input sinks start
@@ -319,6 +343,9 @@ foreach net $trunk_nets {
   assign_ndr -ndr core_clk_trunk -net [$net getName]
 }
 
+# the trim after the tree balances the top's leaf groups against the lanes
+set trim_nets [lmap net $leaf_nets {$net getName}]
+
 # entropy clock
 # its port buffer is fixed at the row point nearest the pin, because the pin
 # lies on the notch edge outside the rows and the buffer otherwise ends up
@@ -350,3 +377,87 @@ lappend leaf_nets [[$ent_buffer findITerm Y] getNet]
 set tree_nets [lmap net $leaf_nets {$net getName}]
 detailed_placement
 puts "core_clk trunk: [llength $trunk_nets] trunk nets, [llength $leaf_nets] leaf nets, lane clock path [lane_clock_path min] to [lane_clock_path max] ps"
+
+# trim
+# the tree builder balances each leaf net on its own, so the top's groups
+# (a register tap, a gate copy or an sram leaf, with all that the builder
+# hung below it) arrive at different times: on engine-e7, 355 ps for a gate
+# with one register to 484 ps, against 402 to 446 ps for the lanes' registers
+# at SS in flat timing. After the tree, each group whose sinks arrive on
+# average more than half a buffer before the target gets one more buffer at
+# its root, round by round on placement parasitics, and so does each lane,
+# ahead of its tap; a group that arrives late is reported and left as it is.
+# A lane's registers count at its pin's arrival plus the scaled path of its
+# view. The target lies CLOCK_TRIM_OFFSET above the lanes' mean before the
+# trim: on engine-e7
+# the top's taps arrived 28 to 48 ps earlier in flat timing after routing
+# than on placement parasitics, and the lanes' registers 17 ps earlier
+proc group_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[group_sinks [$output getNet]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc trim_buffer {net loads} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set name core_clk_trim_[incr ::trim_count]
+  set output [add_buffer $name $::env(CLOCK_TRIM_BUFFER) {*}[location_um $driver] $net]
+  move_sinks $loads $output
+  return $output
+}
+
+proc clock_trim {} {
+  set ::trim_count 0
+  set half_step [expr {$::env(CLOCK_TRIM_STEP) / 2.0}]
+  set groups [dict create]
+  foreach name $::trim_nets {
+    dict set groups $name [$::block findNet $name]
+  }
+  for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set lanes [dict create]
+    foreach name $::lane_names {
+      dict set lanes $name [expr {[mean_arrival [list $name/core_clk]] + $::lane_clock_middle}]
+    }
+    if {$round == 1} {
+      set lane_mean [expr {[tcl::mathop::+ {*}[dict values $lanes]] / [dict size $lanes]}]
+      set target [expr {$lane_mean + $::env(CLOCK_TRIM_OFFSET)}]
+    }
+    set added 0
+    set late {}
+    dict for {name net} $groups {
+      set sinks [group_sinks $net]
+      if {![llength $sinks]} continue
+      set mean [mean_arrival $sinks]
+      if {$target - $mean > $half_step} {
+        dict set groups $name [trim_buffer $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        incr added
+      } elseif {$mean - $target > $half_step} {
+        lappend late [format "%s %.0f" $name $mean]
+      }
+    }
+    dict for {name mean} $lanes {
+      if {$target - $mean > $half_step} {
+        set tap [$::block findInst ${name}_clock_tap]
+        set input [$tap findITerm A]
+        $tap setDoNotTouch 0
+        trim_buffer [$input getNet] [list $input]
+        $tap setDoNotTouch 1
+        incr added
+      }
+    }
+    puts [format "core_clk trim round %d: lanes %s ps, target %.0f ps, %d buffers added" $round \
+      [join [lmap mean [dict values $lanes] {format %.0f $mean}] /] $target $added]
+    if {!$added} break
+  }
+  puts "core_clk trim: $::trim_count buffers, groups late against the target: [join $late {, }]"
+}

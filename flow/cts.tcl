@@ -139,6 +139,13 @@ foreach net [$block getNets] {
 
   set buffer [$driver getInst]
   set input [[$buffer findITerm A] getNet]
+  set input_driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  lassign [$input_driver getAvgXY] found input_x input_y
+  if {!$found} {
+    lassign [[$input_driver getInst] getLocation] input_x input_y
+  }
+  set input_x [expr {double($input_x) / $dbu_per_um}]
+  set input_y [expr {double($input_y) / $dbu_per_um}]
   set parts [leaf_parts $members]
   set index 0
   foreach part $parts {
@@ -160,6 +167,21 @@ foreach net [$block getNets] {
     }
     $copy setLocation [expr {int($x * $dbu_per_um)}] [expr {int($y * $dbu_per_um)}]
     $copy setPlacementStatus PLACED
+    # a copy far from the buffer that feeds it gets a repeater half way, since
+    # the input wire of such a copy put 77.5 ps of slew on its pin at SS on
+    # engine-e7 (64 um away)
+    set gap [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$gap > $leaf_span} {
+      set repeater [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part${index}_feed"]
+      set feed [odb::dbNet_create $block "[$net getName]_part${index}_feed"]
+      $feed setSigType CLOCK
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $feed
+      $repeater setLocation [expr {int(($x + $input_x) / 2 * $dbu_per_um)}] [expr {int(($y + $input_y) / 2 * $dbu_per_um)}]
+      $repeater setPlacementStatus PLACED
+    }
   }
   puts "leaf [$net getName] reached [format %.1f $reach] um, split into [llength $parts]"
   incr split_leaves
@@ -170,6 +192,9 @@ puts "$split_leaves far leaves split"
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[llength [info procs clock_trim]]} {
+  clock_trim
+}
 estimate_parasitics -placement
 
 # sram clocks against the registers

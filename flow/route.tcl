@@ -45,7 +45,9 @@ if {$::env(ROUTE_REPAIR_ITERATIONS) > 0} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt {*}$congestion
-write_guides $out/route.guide
+
+# clock trunk routes and guides
+source $::env(FLOW_DIR)/clock_trunk_route.tcl
 
 # timing on the global routes
 estimate_parasitics -global_routing
@@ -59,4 +61,6 @@ stage_report global_route
 # and the check only confirms that
 check_antennas
 global_connect
+# the database takes the guides of the file, rerouted trunk nets included
+read_guides $out/route.guide
 write_db $out/5_1_global_route.odb
