@@ -49,11 +49,11 @@ The hold miss at FF (-17.6 ps, 568.2 ps of TNS, worst at the inputs of ``u_level
 Trunk routes: lane-k2 and engine-e8
 -----------------------------------
 
-The route stage now routes the trunk nets (every clock net that drives a buffer, a gate or a lane) a second time on their own with the clock layers as the only routing layers, and splices these routes and their guides into the full route (flow/clock_trunk_route.tcl, first tried on lane-r5 as lane-k1, runs/lane-trunk-1.rst). On lane-k2 the global route had put 34 wires (54.7 um) of 6 trunk nets below M5, and none after the trunk routes; the detailed route ended with no violation, and the own wire check found 4 trunk segments below M5 over 2 um, worst 3.34 um on M4 (lane-r6: 12, worst 8.66 um), drawn by the detailed router at pin access outside the guides. Flat timing of lane-k2 passes at every corner and mode (setup +11.5 ps at SS, hold +6.2 ps at FF), and its clock checks pass (skew 39.0 ps at SS, insertion 228.3 ps, worst clock pin 51.0 ps).
+The route stage now routes the trunk nets (every clock net that drives a buffer, a gate or a lane) a second time on their own with the clock layers as the only routing layers, and splices these routes and their guides into the full route (flow/clock_trunk_route.tcl, first tried on lane-r5 as lane-k1, runs/lane-trunk-1.rst). On lane-k2 the global route had put 34 wires (54.7 um) of 6 trunk nets below M5, and none after the trunk routes; the detailed route ended with no violation, and the own wire check found 4 trunk segments below M5 over 2 um, worst 3.34 um on M4 (lane-r6: 12, worst 8.66 um), drawn by the detailed router at pin access outside the guides. Flat timing of lane-k2 passes at every corner and mode (setup +11.5 ps at SS, hold +6.2 ps at FF), and its clock checks pass (skew 39.0 ps at SS, insertion 228.3 ps, worst clock pin 51.0 ps). Its sign-off read SIGNOFF PASS for ``dq_lane`` with 29 checks: setup +0.011 ns at SS, hold +0.006 ns at FF, clock skew 34.4 ps, port skew 20.8 ps, clock slew 38.3 ps, IR 0.32 %, DRC deck 0. A first sign-off run beside the other runs was stopped by the kernel for memory and was run again alone. lane-k2 ran with the first version of the trunk-route script, which stopped where the committed one lists a net that keeps low wires; the lane had none, so both versions route it alike.
 
 At the top, 11 of 446 trunk nets had 45 wires (186.4 um) below M6 after the global route, and one after the trunk routes: ``clknet_0_u_level_fifo/entry_clk[1]``, the tree net of a level FIFO entry gate beside the inner corner, with 14 wires (35.9 um) on M4 and M5. The stage now lists such a net (FLW-51) instead of stopping, which it did on the first run of engine-e8's route stage. After the detailed route, 22 segments over 2 um remain below M6, 4 of them in that net (worst 6.50 um on M5) and the rest 2 to 3 um at the pins of tree buffers.
 
 Not run
 -------
 
-engine-e8 has no ECO, no sign-off run, no scan check and no layout picture, and it stands on lane-r6's views, not on lane-k2's. lane-k2's sign-off was started at the end of the session; its result is in the runs table if it finished. A clean build of the commit that holds these changes has not been run.
+engine-e8 has no ECO, no sign-off run, no scan check and no layout picture, and it stands on lane-r6's views, not on lane-k2's views. lane-k2 has no scan check and no layout picture. A clean build of the commit that holds these changes has not been run.
