@@ -407,10 +407,15 @@ proc group_sinks {net} {
   return $sinks
 }
 
-proc trim_buffer {net loads} {
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+# a trim buffer stands at its net's driver, or at the given pin: ahead of a
+# lane tap it stands at the tap, so that the arm's driver keeps the long wire
+# and the trim buffer drives only the short one into the tap
+proc trim_buffer {net loads {at {}}} {
+  if {$at eq {}} {
+    set at [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  }
   set name core_clk_trim_[incr ::trim_count]
-  set output [add_buffer $name $::env(CLOCK_TRIM_BUFFER) {*}[location_um $driver] $net]
+  set output [add_buffer $name $::env(CLOCK_TRIM_BUFFER) {*}[location_um $at] $net]
   move_sinks $loads $output
   return $output
 }
@@ -450,7 +455,7 @@ proc clock_trim {} {
         set tap [$::block findInst ${name}_clock_tap]
         set input [$tap findITerm A]
         $tap setDoNotTouch 0
-        trim_buffer [$input getNet] [list $input]
+        trim_buffer [$input getNet] [list $input] $input
         $tap setDoNotTouch 1
         incr added
       }
