@@ -261,11 +261,14 @@ puts "eco nets to route $changed"
 # nets of the violations that the detailed route left
 # each held through the route's last iterations in a tile whose other routes
 # the router kept, so these nets lose their wires and are routed again from
-# their guides
+# their guides. A supply net in a violation is the grid's, which the router
+# does not route: it keeps its straps and rails, and the signal net beside it
+# is routed again (VSS against a net of u_lane_pipe on M3 on engine-r9)
 set file [open $out/5_route_drc.rpt]
 set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
 close $file
 set violated 0
+set supplies 0
 foreach name $names {
   set name [string range $name 4 end]
   set net [$block findNet $name]
@@ -275,6 +278,10 @@ foreach name $names {
   if {$net eq "NULL"} {
     utl::error FLW 71 "net $name of the route's violations is not in the database"
   }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    incr supplies
+    continue
+  }
   if {![llength [$net getGuides]]} {
     utl::error FLW 72 "net $name of the route's violations has no guides to route it again"
   }
@@ -283,7 +290,7 @@ foreach name $names {
     incr violated
   }
 }
-puts "nets of the route's violations [llength $names], routed again $violated"
+puts "nets of the route's violations [llength $names], supply nets kept $supplies, routed again $violated"
 
 set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
