@@ -158,8 +158,11 @@ $(LANE)/5_cts.odb: $(LANE)/5_cts.hash
 
 # lane routing, fill and final views
 ROUTE_ITERATIONS ?= 64
+# trunk guides on the clock layers reach this many gcells to each side, so
+# that a trunk wire beside a power strap pair stays on the clock layers
+CLOCK_GUIDE_PAD := 2
 LANE_ROUTE := $(LANE_TREE) ROUTE_ADJUSTMENT=0.25 ROUTE_ACCEPT_OVERFLOW=0 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
-  ROUTE_REPAIR_ITERATIONS=40 ROUTE_SLEW_MARGIN=10
+  ROUTE_REPAIR_ITERATIONS=40 ROUTE_SLEW_MARGIN=10 CLOCK_GUIDE_PAD=$(CLOCK_GUIDE_PAD)
 # the detailed router's bound stays out of the global-route stamp
 LANE_DETAIL := $(LANE_ROUTE) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 lane-route: $(LANE)/5_2_route.odb
@@ -296,7 +299,7 @@ ENGINE_TREE := SDC=constraints/dq_engine.sdc TOP_SIGNAL_LAYER=M7 $(ENGINE_CLOCK)
 # 15th) no later iteration removed a violation either
 ENGINE_ROUTE_ITERATIONS ?= 6
 ENGINE_ROUTE := $(ENGINE_TREE) ROUTE_ADJUSTMENT=0.10 ROUTE_ACCEPT_OVERFLOW=1 HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
-  ROUTE_REPAIR_ITERATIONS=100 ROUTE_SLEW_MARGIN=30
+  ROUTE_REPAIR_ITERATIONS=100 ROUTE_SLEW_MARGIN=30 CLOCK_GUIDE_PAD=$(CLOCK_GUIDE_PAD)
 ENGINE_DETAIL := $(ENGINE_ROUTE) ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS)
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/5_2_route.odb

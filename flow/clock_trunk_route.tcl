@@ -94,24 +94,30 @@ proc low_wires {routes} {
 }
 
 # guides of one net from its segments, one gcell wide as the router draws
-# them, the last gcell of a row reaching the die edge
+# them, the last gcell of a row reaching the die edge. On the clock layers
+# they are CLOCK_GUIDE_PAD gcells wider on each side: where a power strap
+# pair of a clock layer fills part of a one-gcell guide, the wire with its
+# non-default spacing found no room in it, and the detailed router went down
+# to M4 for up to 3.3 um (core_clk_tap_2_3_2_net beside the M6 straps at
+# y 130.5 um on lane-k2)
 proc segment_guides {lines} {
   set die [$::block getDieArea]
   set tile [expr {[lindex [[$::block getGCellGrid] getGridX] 1] - [lindex [[$::block getGCellGrid] getGridX] 0]}]
   set guides {}
   foreach line $lines {
     lassign $line x1 y1 layer1 x2 y2 layer2
-    set left [expr {min($x1, $x2) - $tile / 2}]
-    set bottom [expr {min($y1, $y2) - $tile / 2}]
-    set right [expr {max($x1, $x2) + $tile / 2}]
-    set top [expr {max($y1, $y2) + $tile / 2}]
-    if {([$die xMax] - $right) / $tile < 1} {
-      set right [$die xMax]
-    }
-    if {([$die yMax] - $top) / $tile < 1} {
-      set top [$die yMax]
-    }
     foreach layer [lsort -unique [list $layer1 $layer2]] {
+      set pad [expr {[dict get $::levels $layer] >= $::low_level ? $::env(CLOCK_GUIDE_PAD) * $tile : 0}]
+      set left [expr {max([$die xMin], min($x1, $x2) - $tile / 2 - $pad)}]
+      set bottom [expr {max([$die yMin], min($y1, $y2) - $tile / 2 - $pad)}]
+      set right [expr {max($x1, $x2) + $tile / 2 + $pad}]
+      set top [expr {max($y1, $y2) + $tile / 2 + $pad}]
+      if {([$die xMax] - $right) / $tile < 1} {
+        set right [$die xMax]
+      }
+      if {([$die yMax] - $top) / $tile < 1} {
+        set top [$die yMax]
+      }
       lappend guides "$left $bottom $right $top $layer"
     }
   }
