@@ -92,7 +92,7 @@ top, port to its own registers and SRAMs       at most 460 ps  taps from the hub
 
 Skew is at most 100 ps flat. The lane aims at 50 ps inside itself, so that the spread between the four lane pins and the window of the top's own registers can take the rest.
 
-Inside the lane, a BUFx16f at the clock pin drives a buffered H: a BUFx16f at the lane's middle, one in each half, one in each quadrant and one in each cell of a 4 by 4 grid. Each cell buffer drives the cell's taps (BUFx16f), and a tap drives at most 10 loads. The loads are clock gates, a BUFx16f for each SRAM at its clock pin and a BUFx16f for each group of ungated registers. Every clock gate is copied for each group of at most 16 of its registers in one grid cell, taken in 4 um bands, and each copy stands at its group, takes the gate's enable and drives the group directly. Every register and SRAM is therefore exactly seven cells below the pin (pin buffer, middle, half, quadrant, cell, tap, then gate or buffer), and no tree builder or delay buffer is involved. The copies are ICGx5. With ICGx4, a leaf of 16 registers reached 61.1 ps at SS after routing (lane-r3), and ICGx5 lowers the worst register clock pin at the tree stage from 58.2 to 50.0 ps on placement parasitics. The trunk nets run on M5 and M6 with double spacing (a non-default rule), and every clock net of the lane keeps M5 and M6 as its layers. The global router holds clock nets to their layers only while it clears overflow, so at both levels the route stage routes the trunk nets (every clock net that drives a buffer, a gate or a lane) once more on their own, with the clock layers as the only routing layers, and puts these routes and their guides in place of theirs in the full route; only the via stacks at the pins stay below the clock layers. The stage stops if a trunk net keeps a wire below them.
+Inside the lane, a BUFx16f at the clock pin drives a buffered H: a BUFx16f at the lane's middle, one in each half, one in each quadrant and one in each cell of a 4 by 4 grid. Each cell buffer drives the cell's taps (BUFx16f), and a tap drives at most 10 loads. The loads are clock gates, a BUFx16f for each SRAM at its clock pin and a BUFx16f for each group of ungated registers. Every clock gate is copied for each group of at most 16 of its registers in one grid cell, taken in 4 um bands, and each copy stands at its group, takes the gate's enable and drives the group directly. Every register and SRAM is therefore exactly seven cells below the pin (pin buffer, middle, half, quadrant, cell, tap, then gate or buffer), and no tree builder or delay buffer is involved. The copies are ICGx5. With ICGx4, a leaf of 16 registers reached 61.1 ps at SS after routing (lane-r3), and ICGx5 lowers the worst register clock pin at the tree stage from 58.2 to 50.0 ps on placement parasitics. The trunk nets run on M5 and M6 with double spacing (a non-default rule), and every clock net of the lane keeps M5 and M6 as its layers. The global router holds clock nets to their layers only while it clears overflow, so at both levels the route stage routes the trunk nets (every clock net that drives a buffer, a gate or a lane) once more on their own, with the clock layers as the only routing layers, and puts these routes and their guides in place of theirs in the full route; only the via stacks at the pins stay below the clock layers. The stage lists a trunk net that keeps a wire below them (a warning, FLW-51), which the clock wire check then judges on the detailed routes. The trunk guides on the clock layers reach two gcells to each side of the global route, since a wire with double spacing beside a power strap pair of a clock layer found no room in a guide one gcell wide, and the detailed router then took M4 for up to 3.3 um (lane-k2); with the wider guides no lane trunk segment below M5 is longer than 2 um (lane-k3).
 
 The lane's clock pin is driven by a BUFx8 tap of the top within 2 um of the pin, and the lane's constraints and sign-off configuration give its clock port that driver.
 
