@@ -3,11 +3,13 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of engine-e7, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_e7_units.png)
+![routed engine of engine-r9, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r9_units.png)
 
 The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, and the lane rebuilt from a clean checkout of 9f02fbf (lane-r7) came out identical, with the same sign-off figures. The top, `dq_engine`, was not signed off on engine-r6, which missed on 79 router violations and 10 LVS shorts at the inner corner of the L and on slew at two SRAM clock pins. On engine-e7 (runs/route-7.rst) the rows at the inner corner are cut back and the SRAM leaves are clocked at their pins, and the detailed route ended with no violation. The ECO stage, now the last step before the top's final database, then sized 2 drivers over the slew limit, added 53 hold buffers where the extracted routes read hold -7.0 ps at FF, and routed the changed nets again. Sign-off of engine-e7 read SIGNOFF PASS for `dq_engine`, with 29 checks passed: setup +0.017 ns at SS, hold +0.009 ns at FF, no slew pin over its limit, no router violation, LVS and the DRC deck clean, and IR 0.87 %. The project's own clock checks still miss at the top on engine-e7 (flat skew 128.7 ps at SS, one clock pin at 77.5 ps, trunk segments below M6).
 
 A clean build of commit 93883b8 (`make -k -j2 signoff` from a clean clone into an empty build folder, lane-r8 and engine-r8, runs/route-8.rst) repeated lane-r6 and engine-e7 figure for figure. `dq_lane` read SIGNOFF PASS; `dq_engine` read SIGNOFF FAIL on one check, coverage, because the C++ that Verilator generated for that coverage build of the bench evaluated a null-guarded handle test with bitwise operators and stopped on a null handle. The bench now guards each handle with an if of its own. The top's clock tree then changed (engine-e8, runs/route-8.rst): each top SRAM has its own leaf buffer, and a trim after the tree adds buffers to the groups and lane taps that arrive early. On engine-e8's detailed route, before its ECO, the flat skew is 68.4 ps at SS, 58.7 at TT and 54.1 at FF, every clock pin is within 60 ps (worst 59.7 ps) and the clock checks pass; the top has 22 trunk segments below M6 over 2 um (47 before) and the lane 4 (12 before) with the trunk nets routed again on their own; that lane (lane-k2) read SIGNOFF PASS with 29 checks. engine-e8 was not run through its ECO or sign-off, and no clean build of these changes has run yet.
+
+A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean clone of 1f22aae, whose top ECO stage stopped on a supply net named in the route's violations, and went on from that stage at 2dce34e, which keeps such a net) gave SIGNOFF PASS for `dq_lane` again (setup +0.011 ns, hold +0.006 ns, as lane-k2). The top's detailed route and ECO left 2 router violations, both on `lvl_data[9]` on M2 at the notch's west edge, and the top's own flat checks read skew 77.8 ps and insertion 492.4 ps at SS, within their limits, but 20 clock pins over 60 ps at SS in one register group's split leaf copies (worst 77.5 ps) and 36 trunk segments below M6 over 2 um. The top's sign-off run had passed 25 checks, slack among them, and was still in its routing and drc checks when the session stopped. On lane-r6's tree, trunk guides two gcells wider on the clock layers (9c67a88, lane-k3) leave no lane trunk segment below M5 over 2 um and keep every own lane check passing; no clean build has them yet.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -39,10 +41,10 @@ Builds after the release moved these figures. lane-r6 and engine-r6 are one clea
 | top router violations | 2 (M7, beside core_clk); 79 on engine-r6 | 0 after the detailed route, with the rows cut back at the inner corner | engine-e7, runs/route-7.rst |
 | top SRAM clock arrival on placement parasitics, against the top's registers | 445 to 489 ps against 419 ps (engine-r6) | 412 to 441 ps against 420 ps | engine-e7 |
 | top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO | engine-e7 |
-| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps, before the ECO | engine-e8, runs/route-8.rst |
-| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input | engine-e8 |
-| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), lane 4 (lane-k2) | runs/route-8.rst |
-| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed | lane-r8, engine-r8 of 93883b8 |
+| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst |
+| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9) | engine-e8, engine-r9 |
+| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3) | runs/route-8.rst, runs/route-9.rst |
+| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top with 2 router violations after its ECO, its sign-off not ended (lane-r9, engine-r9 of 2dce34e) | runs/route-8.rst, runs/route-9.rst |
 | mutant survivors in the lane's carry-save compare | bit 14 of b & c survives at the engine | shown unreachable; bit 11 of the same term caught in every lane by the bench run `small_levels` | runs/mutants.rst |
 
 The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is bounded at 6 iterations. The 79 lay at the inner corner of the L, where the level FIFO had filled the rows that the notch pins' routes pass, and the floorplan now cuts the rows back from a box of 14 by 6 um there (51fcedb). The clock tree stage's leaf split had moved the top SRAMs' leaf buffers to the SRAMs' origins, up to 62 um from their clock pins, and now measures a macro at its clock pin (9f02fbf).
@@ -156,11 +158,11 @@ Closed on engine-e7: the top's router violations at the inner corner (0 after th
 
 Open (each with its figure in signoff/pending):
 
-- Flat clock skew 128.7 ps at SS and 104.3 ps at TT against 100 ps on engine-e7 and engine-r8. With the SRAM leaves and the trim, engine-e8 reads 68.4, 58.7 and 54.1 ps on its detailed route before its ECO; no signed-off top has these changes yet.
-- Clock slew at one top clock pin on engine-e7 and engine-r8 (77.5 ps at SS). engine-e8 has no pin over 60 ps, but lane 1's tap input is at 59.7 ps, because the trim buffers ahead of the lane taps stand at the arm end and drive the wire to the tap; placing them at the taps was not run.
-- Short trunk segments below the trunk layers: top 22 (worst 6.50 um on M5, engine-e8) and lane 4 (worst 3.34 um on M4, lane-k2), with the trunk nets routed alone on the clock layers; the rest are drawn by the detailed router at pin access, beyond the 2 um that the check allows, and one top net beside the inner corner keeps 35.9 um on M4 and M5 from the global route.
-- The clean build of 93883b8 read SIGNOFF FAIL for the top on coverage only, from the bench crash that the bench now avoids; the changed bench passed its coverage run in that build's folder, but no clean build of the current commit has run, and engine-e8 has no ECO, sign-off or scan check and stands on lane-r6's views.
-- engine-e8's flat hold at FF is -17.6 ps before its ECO (inputs of the level SRAM u_lvl0), which the ECO's hold repair is meant to clear, as it cleared -7.0 ps there on engine-e7.
+- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of 2dce34e (lane-r9, engine-r9, runs/route-9.rst) the lane signs off; the top's sign-off run had passed 25 checks and was still in its routing and drc checks when the session stopped, and the items below stand against it.
+- Top router violations: 2 after the ECO on engine-r9, both `lvl_data[9]` on M2 against the obstructions at the notch's west edge (334.28, 171.05 um); engine-e7 and engine-r8 routed clean there.
+- Clock slew at top clock pins: 20 pins over 60 ps at SS, 14 at TT and 9 at FF on engine-r9 (worst 77.5 ps), all at the split leaf copies of one register group (`core_clk_registers_1_1_0_1_0_net`) and their feeds; engine-e7 and engine-r8 had one such pin (77.5 ps), and engine-e8, on engine-e7's placement, none. The lane-tap trim buffers now stand at the taps (1f22aae), and no lane tap input is among the worst pins.
+- Flat clock skew on engine-r9 after its ECO: 77.8, 66.1 and 60.3 ps at SS, TT and FF, within 100 ps, and flat timing passes (setup +11.5 ps at SS, hold +6.2 ps at FF); FF in shift mode, the scan checks, the SLVT share, the channels and the utilization of that build were not read (runs/route-9.rst).
+- Short trunk segments below the trunk layers: top 36 on engine-r9 (worst 4.67 um on M4) and lane 4 on lane-r9 (worst 3.34 um on M4). With the trunk guides two gcells wider on the clock layers (9c67a88) lane-k3 has none over 2 um and passes every own lane check; the wider guides have no routed top and no clean build yet (engine-k1's detailed route was stopped in its first pass).
 - The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
-- The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304).
+- The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304); fences built directly as database regions have not been tried.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
