@@ -79,6 +79,7 @@ lane-k3    dq_lane    final, own checks      +0.015    0.000     +0.008     0   
 engine-k1  dq_engine  global route           -0.025    -0.064    -0.001     0         n/a  engine-e9 tree, wider trunk guides    route-9.rst
 lane-r9    dq_lane    GDS, sign-off          +0.011    0.000     +0.006     0         0    24,016 um2 die, as lane-k2            route-9.rst
 engine-r9  dq_engine  global route           +0.002    0.000     -0.005     0         n/a  45,421 instances, lane-r9 views       route-9.rst
+engine-r9  dq_engine  ECO                    +0.027    0.000     +0.010     n/a       2    119 hold buffers, sign-off not ended  route-9.rst
 =========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
 
 Runs lane-c1 and later are timed with propagated clocks, the routed ones with extracted parasitics; their DRC column gives the router's own count, and sign-off's rule check and deck counts are in the records. The engine's figures in the flow's own mode include the path from ``scan_en`` into the entropy domain, which sign-off's modes do not time. Run lane-p1r is lane-p1's global placement timed again with the flow constraints that followed from it. Run lane-p2 is the lane sized with the placement growth allowance, with the figures read before setup repair (3,022 failing endpoints). Run lane-p4 was stopped during setup repair, and its figures are those at the stop. Runs lane-p3 and lane-p5 place the same netlist, lane-p5 with electrical repair that sees the wire load. The hold column is read before any hold repair. For the placed runs, the overflow column comes from the global-route trial of the engine. Runs lane-a1 and lane-a2 place trial RTL, kept outside the repository for lane-a1, up to setup repair. Runs lane-g5 and engine-g4 are setup repairs in a session of their own on another run's global routes, and wrote no database. Runs engine-e4 and engine-e5 place the top on the lane views of release 1.0, and engine-e6 on those of lane-r5. The early sign-off runs of both levels are described in early-signoff.rst, and the checks shown to fail on a bad input in flow-checks.rst.

@@ -58,7 +58,7 @@ Own checks on engine-r9, flat with lane-r9's netlists and parasitics, as far as 
 Check                                    engine-e8 (before its ECO)    engine-r9 (after its ECO)
 =======================================  ============================  ============================
 flat setup at SS, hold at FF (func)      +16.0 ps, -17.6 ps            +11.5 ps, +6.2 ps
-flat timing, SS and TT in both modes     passes                        passes
+flat timing, every corner, both modes    passes at SS, TT, FF          passes
 flat skew (SS, TT, FF, func)             68.4, 58.7, 54.1 ps           77.8, 66.1, 60.3 ps
 flat insertion from core_clk (SS)        483.8 ps                      492.4 ps
 clock pins over 60 ps (SS, TT, FF)       none (worst 59.7 ps)          20, 14, 9 (worst 77.5 ps)
@@ -66,13 +66,13 @@ top trunk segments below M6 over 2 um    22, worst 6.50 um on M5       36, worst
 lane trunk segments below M5 over 2 um   4 (lane-k2)                   4, worst 3.34 um (lane-r9)
 =======================================  ============================  ============================
 
-The engine-r9 figures come from the build's own-check target (flat timing at SS in both modes and TT in both modes) and, since that target runs its checks one after another and would not have reached the rest before the session's stop, from the same scripts run by hand on the same files: the flat timing at TT and FF in func mode in a scratch folder, the clock tree check over the SS, TT and FF func sessions, and the clock wire check at both levels. FF in shift mode, the scan checks, the SLVT share, the channels and the lane utilization of this build were not read.
+The engine-r9 figures come from the build's own-check target: flat timing at every corner in both modes, the clock tree check over the six sessions (the same pins fail in shift mode as in func mode) and the clock wire checks at both levels. The scan checks, the SLVT share, the channels and the lane utilization come after them in that target and had not been read when this record was written.
 
 The clock skew and insertion are within their limits at every corner, and the lane tap inputs are no longer among the worst pins, but 20 clock pins at SS are over 60 ps (14 at TT, 9 at FF), all in the tree of the register group ``core_clk_registers_1_1_0_1_0_net``: the inputs of its split leaf copies (``clkbuf_3_*_0_core_clk_registers_1_1_0_1_0_net_part*``, worst 77.5 ps), their feed repeaters and the output of the group's tree root ``clkbuf_0_core_clk_registers_1_1_0_1_0_net`` (61.7 ps), which drives them. engine-e7 broke the limit at a copy of the same kind (77.5 ps in ``core_clk_registers_1_1_0_1_1_net``), and engine-e8, on engine-e7's placement, at none; the clean build places the top again on lane-r9's views. A likely cause, read from the names and not measured: the copies of this group stand far from the group's root, whose one BUFx12f drives all of them and their feed repeaters, so the split of far leaves (a repeater for a copy more than 40 um from its feed) does not reach this case. No fix was run.
 
-The top's sign-off run (``signoff run --record signoff/dq_engine.toml``) started at 06:02 UTC. By 06:20 it had passed 25 checks: lock, size, placement, structure, design, equiv, parasitics, electrical, slack, corners, bench, crossings, constrained, clocks, sdc, exceptions, coverage (the bench of 80539f4, which no longer crashes), gatesim, grid, power, macros, rtl, mutants, lvs and ir. Routing and drc were still running when this record was written; the session's stop ends them, so the top has no sign-off verdict from this build. With the 2 router violations that the ECO left, its routing check is not expected to pass.
+The top's sign-off run (``signoff run --record signoff/dq_engine.toml``) started at 06:02 UTC. By 06:20 it had passed 25 checks: lock, size, placement, structure, design, equiv, parasitics, electrical, slack, corners, bench, crossings, constrained, clocks, sdc, exceptions, coverage (the bench of 80539f4, which no longer crashes), gatesim, grid, power, macros, rtl, mutants, lvs and ir. Routing then failed (5 of 6 items), on the 2 router violations that the ECO left, and drc was still running when this record was written; the session's stop ends it, so the top has no sign-off verdict from this build, and it cannot read SIGNOFF PASS.
 
 Not run
 -------
 
-engine-e9 has no detailed route (stopped by the kernel), engine-k1 no detailed route (stopped by hand), and lane-k3 no sign-off, scan check or views. The top's sign-off on engine-r9 did not end, and FF in shift mode, the scan checks, the SLVT share, the channels and the lane utilization of engine-r9 were not read. No fix was run for the clock slew in ``core_clk_registers_1_1_0_1_0_net`` or for the 2 router violations of ``lvl_data[9]`` at the notch's west edge. The wider trunk guides (9c67a88) came after this build's route stages, so neither level of it has them.
+engine-e9 has no detailed route (stopped by the kernel), engine-k1 no detailed route (stopped by hand), and lane-k3 no sign-off, scan check or views. The top's sign-off on engine-r9 did not end, and the scan checks, the SLVT share, the channels and the lane utilization of engine-r9 were not read. No fix was run for the clock slew in ``core_clk_registers_1_1_0_1_0_net`` or for the 2 router violations of ``lvl_data[9]`` at the notch's west edge. The wider trunk guides (9c67a88) came after this build's route stages, so neither level of it has them.

@@ -9,7 +9,7 @@ The lane is signed off. A clean build of both levels from commit 8394032 (runs/r
 
 A clean build of commit 93883b8 (`make -k -j2 signoff` from a clean clone into an empty build folder, lane-r8 and engine-r8, runs/route-8.rst) repeated lane-r6 and engine-e7 figure for figure. `dq_lane` read SIGNOFF PASS; `dq_engine` read SIGNOFF FAIL on one check, coverage, because the C++ that Verilator generated for that coverage build of the bench evaluated a null-guarded handle test with bitwise operators and stopped on a null handle. The bench now guards each handle with an if of its own. The top's clock tree then changed (engine-e8, runs/route-8.rst): each top SRAM has its own leaf buffer, and a trim after the tree adds buffers to the groups and lane taps that arrive early. On engine-e8's detailed route, before its ECO, the flat skew is 68.4 ps at SS, 58.7 at TT and 54.1 at FF, every clock pin is within 60 ps (worst 59.7 ps) and the clock checks pass; the top has 22 trunk segments below M6 over 2 um (47 before) and the lane 4 (12 before) with the trunk nets routed again on their own; that lane (lane-k2) read SIGNOFF PASS with 29 checks. engine-e8 was not run through its ECO or sign-off, and no clean build of these changes has run yet.
 
-A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean clone of 1f22aae, whose top ECO stage stopped on a supply net named in the route's violations, and went on from that stage at 2dce34e, which keeps such a net) gave SIGNOFF PASS for `dq_lane` again (setup +0.011 ns, hold +0.006 ns, as lane-k2). The top's detailed route and ECO left 2 router violations, both on `lvl_data[9]` on M2 at the notch's west edge, and the top's own flat checks read skew 77.8 ps and insertion 492.4 ps at SS, within their limits, but 20 clock pins over 60 ps at SS in one register group's split leaf copies (worst 77.5 ps) and 36 trunk segments below M6 over 2 um. The top's sign-off run had passed 25 checks, slack among them, and was still in its routing and drc checks when the session stopped. On lane-r6's tree, trunk guides two gcells wider on the clock layers (9c67a88, lane-k3) leave no lane trunk segment below M5 over 2 um and keep every own lane check passing; no clean build has them yet.
+A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean clone of 1f22aae, whose top ECO stage stopped on a supply net named in the route's violations, and went on from that stage at 2dce34e, which keeps such a net) gave SIGNOFF PASS for `dq_lane` again (setup +0.011 ns, hold +0.006 ns, as lane-k2). The top's detailed route and ECO left 2 router violations, both on `lvl_data[9]` on M2 at the notch's west edge, and the top's own flat checks read skew 77.8 ps and insertion 492.4 ps at SS, within their limits, but 20 clock pins over 60 ps at SS in one register group's split leaf copies (worst 77.5 ps) and 36 trunk segments below M6 over 2 um. The top's sign-off run passed 25 checks, slack among them, failed routing on those 2 violations, and was still in its drc check when the session stopped. On lane-r6's tree, trunk guides two gcells wider on the clock layers (9c67a88, lane-k3) leave no lane trunk segment below M5 over 2 um and keep every own lane check passing; no clean build has them yet.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -158,10 +158,10 @@ Closed on engine-e7: the top's router violations at the inner corner (0 after th
 
 Open (each with its figure in signoff/pending):
 
-- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of 2dce34e (lane-r9, engine-r9, runs/route-9.rst) the lane signs off; the top's sign-off run had passed 25 checks and was still in its routing and drc checks when the session stopped, and the items below stand against it.
+- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of 2dce34e (lane-r9, engine-r9, runs/route-9.rst) the lane signs off; the top's sign-off run passed 25 checks, failed routing and was still in drc when the session stopped, and the items below stand against it.
 - Top router violations: 2 after the ECO on engine-r9, both `lvl_data[9]` on M2 against the obstructions at the notch's west edge (334.28, 171.05 um); engine-e7 and engine-r8 routed clean there.
 - Clock slew at top clock pins: 20 pins over 60 ps at SS, 14 at TT and 9 at FF on engine-r9 (worst 77.5 ps), all at the split leaf copies of one register group (`core_clk_registers_1_1_0_1_0_net`) and their feeds; engine-e7 and engine-r8 had one such pin (77.5 ps), and engine-e8, on engine-e7's placement, none. The lane-tap trim buffers now stand at the taps (1f22aae), and no lane tap input is among the worst pins.
-- Flat clock skew on engine-r9 after its ECO: 77.8, 66.1 and 60.3 ps at SS, TT and FF, within 100 ps, and flat timing passes (setup +11.5 ps at SS, hold +6.2 ps at FF); FF in shift mode, the scan checks, the SLVT share, the channels and the utilization of that build were not read (runs/route-9.rst).
+- Flat clock skew on engine-r9 after its ECO: 77.8, 66.1 and 60.3 ps at SS, TT and FF, within 100 ps, and flat timing passes at every corner and mode (setup +11.5 ps at SS, hold +6.2 ps at FF); the scan checks, the SLVT share, the channels and the utilization of that build were not read (runs/route-9.rst).
 - Short trunk segments below the trunk layers: top 36 on engine-r9 (worst 4.67 um on M4) and lane 4 on lane-r9 (worst 3.34 um on M4). With the trunk guides two gcells wider on the clock layers (9c67a88) lane-k3 has none over 2 um and passes every own lane check; the wider guides have no routed top and no clean build yet (engine-k1's detailed route was stopped in its first pass).
 - The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304); fences built directly as database regions have not been tried.
