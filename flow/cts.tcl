@@ -88,24 +88,49 @@ if {$build_tree} {
 
 # far leaves
 # the tree builder can leave a leaf buffer far from part of its registers
-# (88 um and 111 ps of clock slew on release 1.0), so such a leaf is halved
-# at the median of its longer side until each part fits the cluster span,
-# and each part gets a copy of the buffer at its centre
+# (88 um and 111 ps of clock slew on release 1.0). The leaves that share an
+# input net with such a leaf are pooled, and their loads are cut in two along
+# the longer side, at the median or at a wide gap, until each part fits the
+# cluster span and holds
+# no more loads than the builder's cluster size, or than the largest leaf of
+# the pool if that holds more; each part gets a copy of the buffer at its
+# centre. Pooling bounds the input net's fanout: on engine-r9 each far leaf of
+# one register group was split on its own, so that the group's root drove 19
+# copies and put 72 to 77.5 ps of slew on their inputs at SS
 set leaf_span 40.0
-proc leaf_parts {members} {
+set leaf_size 20
+proc leaf_parts {members size} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $::leaf_span || [llength $members] < 2} {
+  if {(max($width, $height) <= $::leaf_span && [llength $members] <= $size) || [llength $members] < 2} {
     return [list $members]
   }
-  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $members]
+  set index [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]]
+  # a gap of over a quarter of the span parts the loads there instead, since
+  # a median cut through a few outlying registers leaves them in parts of one
+  # or two (9 parts for the group of engine-r9, 4 of them single registers)
+  if {max($width, $height) > $::leaf_span} {
+    set widest 0.0
+    for {set at 1} {$at < [llength $sorted]} {incr at} {
+      set gap [expr {[lindex $sorted $at $index] - [lindex $sorted [expr {$at - 1}] $index]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $at
+      }
+    }
+    if {$widest > $::leaf_span / 4} {
+      set half $cut
+    }
+  }
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $size] [leaf_parts [lrange $sorted $half end] $size]]
 }
 
-set split_leaves 0
+# leaves: net -> {buffer input members reach}
+set leaves [dict create]
 foreach net [$block getNets] {
   set driver ""
   set members {}
@@ -132,13 +157,37 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![llength $members] || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-  lassign [[$driver getInst] getLocation] x y
-  set reach [tcl::mathfunc::max {*}[lmap member $members {
-    expr {abs([lindex $member 1] - double($x) / $dbu_per_um) + abs([lindex $member 2] - double($y) / $dbu_per_um)}}]]
-  if {$reach <= $leaf_span} continue
-
   set buffer [$driver getInst]
   set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL"} continue
+  lassign [$buffer getLocation] x y
+  set reach [tcl::mathfunc::max {*}[lmap member $members {
+    expr {abs([lindex $member 1] - double($x) / $dbu_per_um) + abs([lindex $member 2] - double($y) / $dbu_per_um)}}]]
+  dict set leaves [$net getName] [list $buffer $input $members $reach]
+}
+
+# pools: input net name -> leaf net names, for each input net with a far leaf
+set pools [dict create]
+dict for {name leaf} $leaves {
+  if {[lindex $leaf 3] > $leaf_span} {
+    dict set pools [[lindex $leaf 1] getName] {}
+  }
+}
+dict for {name leaf} $leaves {
+  set input_name [[lindex $leaf 1] getName]
+  if {[dict exists $pools $input_name]} {
+    dict lappend pools $input_name $name
+  }
+}
+
+set split_leaves 0
+dict for {input_name names} $pools {
+  set names [lsort $names]
+  set input [$block findNet $input_name]
+  set buffers [lmap name $names {lindex [dict get $leaves $name] 0}]
+  set members [concat {*}[lmap name $names {lindex [dict get $leaves $name] 2}]]
+  set size [tcl::mathfunc::max $leaf_size {*}[lmap name $names {llength [lindex [dict get $leaves $name] 2]}]]
+  set reach [tcl::mathfunc::max {*}[lmap name $names {lindex [dict get $leaves $name] 3}]]
   set input_driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   lassign [$input_driver getAvgXY] found input_x input_y
   if {!$found} {
@@ -146,25 +195,31 @@ foreach net [$block getNets] {
   }
   set input_x [expr {double($input_x) / $dbu_per_um}]
   set input_y [expr {double($input_y) / $dbu_per_um}]
-  set parts [leaf_parts $members]
+  set parts [leaf_parts $members $size]
+  set master [[lindex $buffers 0] getMaster]
+  set base [[lindex $buffers 0] getName]
   set index 0
   foreach part $parts {
-    incr index
-    set x [expr {[::tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part]}]
-    set y [expr {[::tcl::mathop::+ {*}[lmap member $part {lindex $member 2}]] / [llength $part]}]
-    if {$index == 1} {
-      set copy $buffer
+    # the pool's buffers serve its first parts, copies the rest
+    if {$index < [llength $buffers]} {
+      set copy [lindex $buffers $index]
+      set part_net [$block findNet [lindex $names $index]]
     } else {
-      set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part$index"]
+      set copy [odb::dbInst_create $block $master "${base}_part$index"]
       [$copy findITerm A] connect $input
-      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+      set part_net [odb::dbNet_create $block "[lindex $names 0]_part$index"]
       $part_net setSigType CLOCK
       [$copy findITerm Y] connect $part_net
-      foreach member $part {
+    }
+    incr index
+    foreach member $part {
+      if {[[lindex $member 0] getNet] ne $part_net} {
         [lindex $member 0] disconnect
         [lindex $member 0] connect $part_net
       }
     }
+    set x [expr {[::tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap member $part {lindex $member 2}]] / [llength $part]}]
     $copy setLocation [expr {int($x * $dbu_per_um)}] [expr {int($y * $dbu_per_um)}]
     $copy setPlacementStatus PLACED
     # a copy far from the buffer that feeds it gets a repeater half way, since
@@ -172,8 +227,8 @@ foreach net [$block getNets] {
     # engine-e7 (64 um away)
     set gap [expr {abs($x - $input_x) + abs($y - $input_y)}]
     if {$gap > $leaf_span} {
-      set repeater [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part${index}_feed"]
-      set feed [odb::dbNet_create $block "[$net getName]_part${index}_feed"]
+      set repeater [odb::dbInst_create $block $master "[$copy getName]_feed"]
+      set feed [odb::dbNet_create $block "[$part_net getName]_feed"]
       $feed setSigType CLOCK
       [$copy findITerm A] disconnect
       [$copy findITerm A] connect $feed
@@ -183,10 +238,15 @@ foreach net [$block getNets] {
       $repeater setPlacementStatus PLACED
     }
   }
-  puts "leaf [$net getName] reached [format %.1f $reach] um, split into [llength $parts]"
+  # buffers that the pool no longer needs go, with their emptied nets
+  foreach buffer [lrange $buffers $index end] name [lrange $names $index end] {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  puts "leaf pool $input_name reached [format %.1f $reach] um: [llength $names] leaves, [llength $parts] parts"
   incr split_leaves
 }
-puts "$split_leaves far leaves split"
+puts "$split_leaves leaf pools split"
 
 # constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
