@@ -183,9 +183,11 @@ $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
 # post-route eco: repairs on the extracted routes, then a new route of the
 # nets whose pins changed and of the nets of the route's violations. The
 # routed level is extracted in a session of its own first. The lane's eco
-# (setup, electrical and hold repair) is not in its chain: it routed clean on
-# a copy of lane-r5, and lane-r6 met timing without it. The top's final
-# database is its eco's
+# repairs setup, slew and hold and is in its chain since lane-r10, whose
+# detailed route left 6 scan-enable pins in u_rate at 91.1 ps against the
+# 90 ps slew limit in sign-off (lane-r6 to lane-r9 had met every limit without
+# it); on lane-e4, lane-r10's route through the eco, none was over and the
+# lane read SIGNOFF PASS. Each level's final database is its eco's
 ECO_REPAIR_TNS ?= 0
 ECO_REPAIR_ITERATIONS ?= 10
 ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap
@@ -200,11 +202,11 @@ $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.hash
 	BUILD=$(LANE) $(LANE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_extract.log
 	BUILD=$(LANE) $(LANE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_eco.log
 
-$(LANE)/6_final.hash: $(LANE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_2_route.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- FINAL_SOURCE=5_2_route
+$(LANE)/6_final.hash: $(LANE)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_3_eco.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- FINAL_SOURCE=5_3_eco
 
 $(LANE)/6_final.odb: $(LANE)/6_final.hash
-	BUILD=$(LANE) SDC=constraints/dq_lane.sdc FINAL_SOURCE=5_2_route $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
+	BUILD=$(LANE) SDC=constraints/dq_lane.sdc FINAL_SOURCE=5_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
 
 # gds from the final def and the kit's cell layouts; the sram model has no layout
 ASAP7 := $(FLOW_HOME)/platforms/asap7

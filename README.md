@@ -125,7 +125,7 @@ Full build and sign-off
 
     make -k signoff
 
-It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). On the clean build of 8394032 the lane took about 55 minutes from synthesis to its views, and its sign-off 16 minutes. `make -k -j2 signoff` overlaps the lane's sign-off with the top's stages; the clean build of 93883b8 ran so at 8 threads and took about four and a half hours. Two top detailed routes or ECO stages side by side need about 40 GB, and the kernel stopped one of them on this 47 GB machine. A post-route ECO stage (`make lane-eco`, `make engine-eco`) extracts the routed database, repairs on the extracted wires and routes again the nets that changed, the nets with stale pin ends and the nets of any violation that the detailed route left. At the top it sizes the drivers of nets over a slew limit and repairs hold within the route stage's margin, and it is the last step before the final database; on engine-e7 its route took 41 minutes at 8 threads, and it should run with no other large session beside it, since the kernel stopped one such session for memory right after its route. In the lane it repairs setup, slew and hold and stays out of the chain: it routed clean on a copy of lane-r5 (runs/lane-eco-2.rst), and lane-r6 met timing without it. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
+It rebuilds every level from the RTL to GDS (the lane first, then its views, then the top on them), runs `signoff run` in full for `dq_lane` and then `dq_engine`, and runs the project's own checks: flat timing across the hierarchy at every corner and mode, the clock-tree slew at every clock pin with the flat insertion and skew, clock wire length by layer, the scan shift and functional simulation through every chain at both levels with the scan-port netlist check, the SLVT share, the channel widths, the lane utilization and the four-state simulation. It takes several hours and runs outside CI. The stages are one Tcl script each under flow/, and each saves its database under build/LEVEL; a stage is redone only when the content of its inputs changes. `make -k signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to runs/signoff.csv, as the release build did. Release 1.0 took about five hours on 8 threads (runs/release-1.0.rst). On the clean build of 8394032 the lane took about 55 minutes from synthesis to its views, and its sign-off 16 minutes. `make -k -j2 signoff` overlaps the lane's sign-off with the top's stages; the clean build of 93883b8 ran so at 8 threads and took about four and a half hours. Two top detailed routes or ECO stages side by side need about 40 GB, and the kernel stopped one of them on this 47 GB machine. A post-route ECO stage (`make lane-eco`, `make engine-eco`) extracts the routed database, repairs on the extracted wires and routes again the nets that changed, the nets with stale pin ends and the nets of any violation that the detailed route left. At the top it sizes the drivers of nets over a slew limit and repairs hold within the route stage's margin, and it is the last step before the final database; on engine-e7 its route took 41 minutes at 8 threads, and it should run with no other large session beside it, since the kernel stopped one such session for memory right after its route. In the lane it repairs setup, slew and hold, and since the clean build of 8077e1f it is the last step before the lane's final database too: that build's lane (lane-r10) left 6 scan-enable pins at 91.1 ps against the 90 ps slew limit, and the same route through the ECO (lane-e4, runs/route-10.rst) read SIGNOFF PASS with the worst data slew at 80.9 ps. Other targets: `make lane-final`, `make lane-abstract`, `make engine-final`, `make engine-picture`, `make lane-count`.
 
 Hand-off views
 --------------
