@@ -3,13 +3,15 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of engine-r9, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r9_units.png)
+![routed engine of engine-r10, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r10_units.png)
 
 The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, and the lane rebuilt from a clean checkout of 9f02fbf (lane-r7) came out identical, with the same sign-off figures. The top, `dq_engine`, was not signed off on engine-r6, which missed on 79 router violations and 10 LVS shorts at the inner corner of the L and on slew at two SRAM clock pins. On engine-e7 (runs/route-7.rst) the rows at the inner corner are cut back and the SRAM leaves are clocked at their pins, and the detailed route ended with no violation. The ECO stage, now the last step before the top's final database, then sized 2 drivers over the slew limit, added 53 hold buffers where the extracted routes read hold -7.0 ps at FF, and routed the changed nets again. Sign-off of engine-e7 read SIGNOFF PASS for `dq_engine`, with 29 checks passed: setup +0.017 ns at SS, hold +0.009 ns at FF, no slew pin over its limit, no router violation, LVS and the DRC deck clean, and IR 0.87 %. The project's own clock checks still miss at the top on engine-e7 (flat skew 128.7 ps at SS, one clock pin at 77.5 ps, trunk segments below M6).
 
 A clean build of commit 93883b8 (`make -k -j2 signoff` from a clean clone into an empty build folder, lane-r8 and engine-r8, runs/route-8.rst) repeated lane-r6 and engine-e7 figure for figure. `dq_lane` read SIGNOFF PASS; `dq_engine` read SIGNOFF FAIL on one check, coverage, because the C++ that Verilator generated for that coverage build of the bench evaluated a null-guarded handle test with bitwise operators and stopped on a null handle. The bench now guards each handle with an if of its own. The top's clock tree then changed (engine-e8, runs/route-8.rst): each top SRAM has its own leaf buffer, and a trim after the tree adds buffers to the groups and lane taps that arrive early. On engine-e8's detailed route, before its ECO, the flat skew is 68.4 ps at SS, 58.7 at TT and 54.1 at FF, every clock pin is within 60 ps (worst 59.7 ps) and the clock checks pass; the top has 22 trunk segments below M6 over 2 um (47 before) and the lane 4 (12 before) with the trunk nets routed again on their own; that lane (lane-k2) read SIGNOFF PASS with 29 checks. engine-e8 was not run through its ECO or sign-off, and no clean build of these changes has run yet.
 
-A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean clone of 1f22aae, whose top ECO stage stopped on a supply net named in the route's violations, and went on from that stage at 2dce34e, which keeps such a net) gave SIGNOFF PASS for `dq_lane` again (setup +0.011 ns, hold +0.006 ns, as lane-k2). The top's detailed route and ECO left 2 router violations, both on `lvl_data[9]` on M2 at the notch's west edge, and the top's own flat checks read skew 77.8 ps and insertion 492.4 ps at SS, within their limits, but 20 clock pins over 60 ps at SS in one register group's split leaf copies (worst 77.5 ps) and 36 trunk segments below M6 over 2 um. The top's sign-off run passed 25 checks, slack among them, failed routing on those 2 violations, and was still in its drc check when the session stopped. On lane-r6's tree, trunk guides two gcells wider on the clock layers (9c67a88, lane-k3) leave no lane trunk segment below M5 over 2 um and keep every own lane check passing; no clean build has them yet.
+A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean clone of 1f22aae, whose top ECO stage stopped on a supply net named in the route's violations, and went on from that stage at 2dce34e, which keeps such a net) gave SIGNOFF PASS for `dq_lane` again (setup +0.011 ns, hold +0.006 ns, as lane-k2). The top's detailed route and ECO left 2 router violations, both on `lvl_data[9]` on M2 at the notch's west edge, and the top's own flat checks read skew 77.8 ps and insertion 492.4 ps at SS, within their limits, but 20 clock pins over 60 ps at SS in one register group's split leaf copies (worst 77.5 ps) and 36 trunk segments below M6 over 2 um. The top's sign-off run passed 28 checks, slack and drc among them, and failed routing alone, on those 2 violations (its drc result was read from its log after the record was written, runs/route-10.rst). On lane-r6's tree, trunk guides two gcells wider on the clock layers (9c67a88, lane-k3) leave no lane trunk segment below M5 over 2 um and keep every own lane check passing; the clean build of 8077e1f below has them.
+
+A clean build of 8077e1f (lane-r10 and engine-r10, runs/route-10.rst) followed. Its tree stage pools the leaves that share an input net with a far leaf and parts their loads together, so a group's root no longer drives a copy for every part of every leaf. At the top, no clock pin is over 60 ps at SS, TT or FF any more (worst 58.5 ps at SS, from the own check's pin tables) and the flat skew is 73.4 ps at SS; flat timing passes at every corner and mode but one (setup +15.4 ps at SS), and at FF in shift mode hold reads -1.4 ps on input-port paths into `u_packet`, and 38 trunk segments below M6 are over 2 um. `dq_engine` read SIGNOFF FAIL on routing, with 6 router violations left at the notch edges (`lvl_data[9]` on M2 at the west edge, a net of `u_level_fifo` on M5 at the south edge), and on hold at FF, -0.0034 ns on 3 input-port paths into `u_packet`. `dq_lane` read SIGNOFF FAIL on electrical: the route with the wider trunk guides left 6 scan-enable pins at 91.1 ps against the 90 ps slew limit. The lane's final database now comes from its ECO stage (276ab7b), and lane-r10's route through it (lane-e4) read SIGNOFF PASS with 29 checks; no clean build has that change yet.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -41,10 +43,10 @@ Builds after the release moved these figures. lane-r6 and engine-r6 are one clea
 | top router violations | 2 (M7, beside core_clk); 79 on engine-r6 | 0 after the detailed route, with the rows cut back at the inner corner | engine-e7, runs/route-7.rst |
 | top SRAM clock arrival on placement parasitics, against the top's registers | 445 to 489 ps against 419 ps (engine-r6) | 412 to 441 ps against 420 ps | engine-e7 |
 | top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO | engine-e7 |
-| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst |
-| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9) | engine-e8, engine-r9 |
-| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3) | runs/route-8.rst, runs/route-9.rst |
-| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top with 2 router violations after its ECO, its sign-off not ended (lane-r9, engine-r9 of 2dce34e) | runs/route-8.rst, runs/route-9.rst |
+| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9); 73.4, 61.4, 55.4 ps (engine-r10) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst; engine-r10, runs/route-10.rst |
+| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9); 58.5 ps, none over at SS, TT or FF, with the pooled leaf split (engine-r10) | engine-e8, engine-r9, engine-r10 |
+| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9), 38 with the wider trunk guides (engine-r10); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3, and the clean build's lane-r10) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst |
+| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top SIGNOFF FAIL on routing alone, 2 router violations (lane-r9, engine-r9 of 2dce34e). Lane SIGNOFF FAIL on electrical, 6 pins at 91.1 ps; top SIGNOFF FAIL on routing, hold at FF (-0.0034 ns on 3 input-port paths) and levels (lane-r10, engine-r10 of 8077e1f); lane-r10's route through the lane's ECO SIGNOFF PASS (lane-e4) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst |
 | mutant survivors in the lane's carry-save compare | bit 14 of b & c survives at the engine | shown unreachable; bit 11 of the same term caught in every lane by the bench run `small_levels` | runs/mutants.rst |
 
 The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is bounded at 6 iterations. The 79 lay at the inner corner of the L, where the level FIFO had filled the rows that the notch pins' routes pass, and the floorplan now cuts the rows back from a box of 14 by 6 um there (51fcedb). The clock tree stage's leaf split had moved the top SRAMs' leaf buffers to the SRAMs' origins, up to 62 um from their clock pins, and now measures a macro at its clock pin (9f02fbf).
@@ -158,11 +160,11 @@ Closed on engine-e7: the top's router violations at the inner corner (0 after th
 
 Open (each with its figure in signoff/pending):
 
-- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of 2dce34e (lane-r9, engine-r9, runs/route-9.rst) the lane signs off; the top's sign-off run passed 25 checks, failed routing and was still in drc when the session stopped, and the items below stand against it.
-- Top router violations: 2 after the ECO on engine-r9, both `lvl_data[9]` on M2 against the obstructions at the notch's west edge (334.28, 171.05 um); engine-e7 and engine-r8 routed clean there.
-- Clock slew at top clock pins: 20 pins over 60 ps at SS, 14 at TT and 9 at FF on engine-r9 (worst 77.5 ps), all at the split leaf copies of one register group (`core_clk_registers_1_1_0_1_0_net`) and their feeds; engine-e7 and engine-r8 had one such pin (77.5 ps), and engine-e8, on engine-e7's placement, none. The lane-tap trim buffers now stand at the taps (1f22aae), and no lane tap input is among the worst pins.
-- Flat clock skew on engine-r9 after its ECO: 77.8, 66.1 and 60.3 ps at SS, TT and FF, within 100 ps, and flat timing passes at every corner and mode (setup +11.5 ps at SS, hold +6.2 ps at FF); the scan checks, the SLVT share, the channels and the utilization of that build were not read (runs/route-9.rst).
-- Short trunk segments below the trunk layers: top 36 on engine-r9 (worst 4.67 um on M4) and lane 4 on lane-r9 (worst 3.34 um on M4). With the trunk guides two gcells wider on the clock layers (9c67a88) lane-k3 has none over 2 um and passes every own lane check; the wider guides have no routed top and no clean build yet (engine-k1's detailed route was stopped in its first pass).
-- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
+- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of 8077e1f (lane-r10, engine-r10, runs/route-10.rst) the lane failed electrical (6 scan-enable pins at 91.1 ps against 90 ps), which the lane's ECO in its chain (276ab7b) cleared on the same route (lane-e4, SIGNOFF PASS); no clean build has that change yet.
+- Top router violations: 6 after the ECO on engine-r10, at the notch edges (`lvl_data[9]` on M2 at the west edge, a via's pad on the last M3 track 13 nm from the notch; `u_level_fifo/net20236` on M5 65 nm below the south edge, where 72 nm is needed). A band of obstruction beside each notch edge on the layers whose tracks run along it is the next attempt; its trial on engine-r10's global route (engine-n1) was stopped by the kernel for memory before it ended.
+- Top hold at FF: sign-off -0.0034 ns on 3 input-port paths from `in_data` into `u_packet` on engine-r10 (own flat check: -1.4 ps at FF in shift mode), after an ECO hold repair that read +10.0 ps on its own timing; the cause was not read.
+- Short trunk segments below M6 at the top: 38 on engine-r10 (worst 6.88 um on M3 in the scripted trunk's gate branch), 36 on engine-r9 and 22 on engine-e8, the best. The trunk guides two gcells wider on the clock layers, the third attempt at this class, closed it in the lane (none over 2 um on lane-r10) and not at the top; the class stays open at the top with its best figure, and the top's segments have not been read one by one.
+- Clock slew and skew at the top pass the own check on engine-r10 (none over 60 ps, skew 73.4 ps at SS), with the pooled leaf split of 8077e1f; their rows stay until a signed-off top shows them.
+- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top on engine-e7, 79 minutes on engine-r10). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304); fences built directly as database regions have not been tried.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
