@@ -57,6 +57,8 @@ compare, level SRAMs, level FIFO                southeast corner of the top regi
 
 Inside a lane the four SRAMs stand along the south edge in two pairs, each pair with its pins facing a shared channel, the survivor pair nearer the add-compare-select. The front end sits near the north pins, the add-compare-select and context tracking in the middle band, and traceback between the SRAM pairs. Every lane pin is on the north edge on M5, with the clock pin at its middle.
 
+The notch is obstructed on every layer. Beside each notch edge the layers whose tracks run along that edge (M3, M5 and M7 on the west edge, M2, M4 and M6 on the south edge) are obstructed in a band of 0.1 um as well, so that no via on the track nearest the edge puts its pad on the crossing layer closer to the notch than the spacing rules allow. The pins on the notch edges are 0.384 um long and are reached from their inner ends, outside the band.
+
 Physical budgets
 ----------------
 

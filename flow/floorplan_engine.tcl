@@ -62,6 +62,30 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
 }
 
+# notch edge bands
+# a via on the track nearest a notch edge puts its pad on the crossing layer
+# closer to the notch than that layer's spacing allows: lvl_data[9] came up
+# the last M3 track beside the west edge with its M2 pad 13 nm from the notch
+# (18 nm needed), and a net of u_level_fifo ended M5 65 nm below the south
+# edge (72 nm needed beside a wide shape), through the detailed route and the
+# ECO on engine-r9 and engine-r10. The layers whose tracks run along an edge
+# are obstructed in a band of NOTCH_BAND um beside it, the vertical ones west
+# of the west edge and the horizontal ones south of the south edge, so that
+# the nearest usable track keeps the crossing layers' pads clear. The pins'
+# own layers (M4 on the west edge, M5 on the south edge) run across the band
+# and keep it free
+set band [expr {round($::env(NOTCH_BAND) * $dbu)}]
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [[$db getTech] findLayer $name]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    odb::dbObstruction_create $block $layer [expr {round($corner_x * $dbu) - $band}] [expr {round($leg * $dbu)}] \
+      [expr {round($corner_x * $dbu)}] [expr {round($height * $dbu)}]
+  } else {
+    odb::dbObstruction_create $block $layer [expr {round($corner_x * $dbu)}] [expr {round($leg * $dbu) - $band}] \
+      [expr {round($width * $dbu)}] [expr {round($leg * $dbu)}]
+  }
+}
+
 # lanes in one row along the south leg
 set lanes {}
 foreach inst [$block getInsts] {
