@@ -1,17 +1,22 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/stage.tcl
-open_stage 5_2_route.odb
-set block [ord::get_db_block]
 
 # extraction rewrites the wires that it reads and drops the router's patches,
 # so the routed database is extracted in a session of its own (ECO_EXTRACT=1)
 # that writes only the spef
 if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  open_stage 5_2_route.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/5_2_route.spef
   exit
 }
+
+# routed parasitics, read ahead of the SDC
+# no parasitics source is set for the setup repair, so a resized cell keeps
+# the extracted wires of its nets
+open_stage 5_2_route.odb $out/5_2_route.spef
+set block [ord::get_db_block]
 
 proc slvt_share {block} {
   set counts {R 0 L 0 SL 0}
@@ -137,13 +142,6 @@ proc stale_access_nets {block} {
     }
   }
   return $nets
-}
-
-# routed parasitics
-# no parasitics source is set for the setup repair, so a resized cell keeps
-# the extracted wires of its nets
-foreach corner $corners {
-  read_spef -corner $corner $out/5_2_route.spef
 }
 
 # figures before the eco

@@ -1,6 +1,16 @@
-proc open_stage {database} {
+# the SDC takes its port budgets' reference register from the timing at the
+# time it is read (the register nearest the mean clock arrival), so a stage
+# with extracted wires reads them first. On engine-r10's final database, with
+# the SDC read ahead of the wires, that register was clocked 21.5 ps after the
+# mean at FF, and the input hold at FF read 21.5 ps better than sign-off's
+proc open_stage {database {spef {}}} {
   read_db $::out/$database
   set ::clock_tree_built 1
+  if {$spef ne ""} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_constraints $::env(SDC)
   set_propagated_clock [all_clocks]
   source $::platform/setRC.tcl
