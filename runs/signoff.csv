@@ -3,32 +3,32 @@ dq_engine,bench_ctu_cycles,6436
 dq_engine,bench_decision_latency,18
 dq_engine,bench_stream_ctu_cycles,6525
 dq_engine,bench_unit_cycles,258.26
-dq_engine,cell_area_um2,4541.32
+dq_engine,cell_area_um2,4566.15
 dq_engine,core_area_um2,222396
 dq_engine,die_area_um2,223508
 dq_engine,excepted_endpoints,396
 dq_engine,exceptions,13
-dq_engine,hold_slack_ns,0.008526
+dq_engine,hold_slack_ns,0.007713
 dq_engine,max_delays_ns,2.916
 dq_engine,period_ns,1.25
-dq_engine,power_mw,181.996
-dq_engine,setup_slack_ns,0.017286
+dq_engine,power_mw,182.222
+dq_engine,setup_slack_ns,0.035726
 dq_engine,synth_cells,22679
-dq_engine,timed_endpoints,18584
-dq_engine,wire_length_um,375402
+dq_engine,timed_endpoints,18582
+dq_engine,wire_length_um,378396
 dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525
 dq_lane,bench_unit_cycles,258.26
-dq_lane,cell_area_um2,11619.3
+dq_lane,cell_area_um2,11624.9
 dq_lane,core_area_um2,23713.8
 dq_lane,die_area_um2,24015.7
 dq_lane,excepted_endpoints,8
 dq_lane,exceptions,4
-dq_lane,hold_slack_ns,0.007695
+dq_lane,hold_slack_ns,0.008231
 dq_lane,period_ns,1.25
-dq_lane,power_mw,38.1759
-dq_lane,setup_slack_ns,0.015965
+dq_lane,power_mw,38.1836
+dq_lane,setup_slack_ns,0.015323
 dq_lane,synth_cells,76261
 dq_lane,timed_endpoints,39624
-dq_lane,wire_length_um,488833
+dq_lane,wire_length_um,488811
