@@ -255,7 +255,7 @@ $(ENGINE)/2_floorplan.odb: $(ENGINE)/2_floorplan.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(ENGINE_FLOORPLAN) $(OPENROAD) flow/floorplan_engine.tcl 2>&1 | tee $(ENGINE)/2_floorplan.log
 
 $(ENGINE)/3_pdn.hash: $(ENGINE)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/2_floorplan.odb flow/pdn_engine.tcl $(LOAD)
+	@$(STAMP) $@ $(ENGINE)/2_floorplan.odb flow/pdn_engine.tcl flow/checks.tcl flow/rail_feeds.tcl $(LOAD)
 
 $(ENGINE)/3_pdn.odb: $(ENGINE)/3_pdn.hash
 	BUILD=$(ENGINE) $(ENGINE_VIEWS) $(OPENROAD) flow/pdn_engine.tcl 2>&1 | tee $(ENGINE)/3_pdn.log

@@ -179,7 +179,15 @@ foreach {first second} [pins_matching lvl_*] {
     lappend west $second
   }
 }
-place_row $south M5 [expr {$corner_x + 2.016}] [expr {$leg - 0.192}] $pitch 0 $upright
+# the south row starts 1.968 um east of the corner. Its pitch and the top
+# grid's M5 pitch (5.4 um) step 24 nm against each other, and from 2.016 um on
+# engine-r11 the pin at 346.284 um stood 84 nm west of a VSS strap, which
+# pdngen then stopped short of the top row's VSS rail: that rail was fed from
+# one strap 9.4 um east of its end, and its clock buffers read a 2.13 % drop.
+# From 1.968 um each pin stands at least 132 nm west of the VSS strap to its
+# east (108 nm was enough for the others on engine-r11), and the grid stage
+# checks every rail's feeds
+place_row $south M5 [expr {$corner_x + 1.968}] [expr {$leg - 0.192}] $pitch 0 $upright
 place_row $west M4 [expr {$corner_x - 0.192}] [expr {$leg + 2.016}] 0 $pitch $flat
 
 # core clock and decision port at the foot of the channel between lanes 1 and 2

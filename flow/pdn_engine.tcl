@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/rail_feeds.tcl
 read_db $out/2_floorplan.odb
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -48,4 +50,7 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+# no stretch of a rail farther from a via stack to M5 than the strap pitch
+check_rail_feeds {VDD VSS} 5.4
+finish_checks $out/pdn_checks.rpt
 write_db $out/3_pdn.odb
