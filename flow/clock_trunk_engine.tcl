@@ -69,6 +69,16 @@ proc repeaters {name input from to} {
   return $nets
 }
 
+# a branch leaves the trunk through a buffer of its own at the trunk
+# driver, so that its first span does not hang on the trunk net: on
+# engine-r11 the register branch's first 60 um hung on the west arm's end
+# net, which also runs 84 um to each lane tap, and the lane 1 tap's trim
+# buffer read 61.8 ps of slew at SS
+proc branch_run {name input from to} {
+  set first [add_buffer ${name}_0 $::trunk_buffer {*}$from $input]
+  return [list $first {*}[repeaters $name $first $from $to]]
+}
+
 proc buffer_run {name input from to} {
   set nets [repeaters $name $input $from $to]
   set net [expr {[llength $nets] ? [lindex $nets end] : $input}]
@@ -308,9 +318,9 @@ dict for {tree branch} $branches {
   foreach candidate $candidates {
     set from [driver_location $candidate]
     if {[distance $from $middle_point] > $reach} continue
-    set run [repeaters core_clk_${tree}_branch $candidate $from $middle_point]
+    set run [branch_run core_clk_${tree}_branch $candidate $from $middle_point]
     $middle_input disconnect
-    $middle_input connect [expr {[llength $run] ? [lindex $run end] : $candidate}]
+    $middle_input connect [lindex $run end]
     estimate_parasitics -placement
     set target [expr {[mean_arrival [lmap name $lane_names {string cat $name /core_clk}]] + $lane_clock_middle}]
     set expected [expr {[mean_arrival $sinks] + [dict get $leaf_delays $tree]}]
@@ -326,9 +336,9 @@ dict for {tree branch} $branches {
       odb::dbNet_destroy $net
     }
   }
-  set run [repeaters core_clk_${tree}_branch $best [driver_location $best] $middle_point]
+  set run [branch_run core_clk_${tree}_branch $best [driver_location $best] $middle_point]
   $middle_input disconnect
-  $middle_input connect [expr {[llength $run] ? [lindex $run end] : $best}]
+  $middle_input connect [lindex $run end]
   lappend trunk_nets {*}$run
   odb::dbNet_destroy $start
   puts "core_clk $tree branch from [$best getName], [llength $run] repeaters"
