@@ -57,7 +57,7 @@ compare, level SRAMs, level FIFO                southeast corner of the top regi
 
 Inside a lane the four SRAMs stand along the south edge in two pairs, each pair with its pins facing a shared channel, the survivor pair nearer the add-compare-select. The front end sits near the north pins, the add-compare-select and context tracking in the middle band, and traceback between the SRAM pairs. Every lane pin is on the north edge on M5, with the clock pin at its middle.
 
-The notch is obstructed on every layer. Beside each notch edge the layers whose tracks run along that edge (M3, M5 and M7 on the west edge, M2, M4 and M6 on the south edge) are obstructed in a band of 0.1 um as well, so that no via on the track nearest the edge puts its pad on the crossing layer closer to the notch than the spacing rules allow. The pins on the notch edges are 0.384 um long and are reached from their inner ends, outside the band.
+The notch is obstructed on every layer. Beside each notch edge the layers whose tracks run along that edge (M3, M5 and M7 on the west edge, M2, M4 and M6 on the south edge) are obstructed in a band of 0.1 um as well, so that no via on the track nearest the edge puts its pad on the crossing layer closer to the notch than the spacing rules allow. The pins on the notch edges are 0.384 um long and are reached from their inner ends, outside the band. The south row of level pins starts 1.968 um east of the inner corner at a pitch of 0.768 um, which keeps every pin at least 132 nm west of the VSS M5 strap to its east, so that each strap reaches the top row's VSS rail below the pins; the grid stage fails when any stretch of a row's rail lies farther than the strap pitch (5.4 um) from a via stack to M5.
 
 Physical budgets
 ----------------
@@ -98,7 +98,7 @@ Inside the lane, a BUFx16f at the clock pin drives a buffered H: a BUFx16f at th
 
 The lane's clock pin is driven by a BUFx8 tap of the top within 2 um of the pin, and the lane's constraints and sign-off configuration give its clock port that driver.
 
-At the top, the port buffer stands at the south ``core_clk`` pin and a repeater chain runs north on M7 in the channel between lanes 1 and 2 to a hub in the top channel. From the hub a balanced H runs along the top channel on M6 and M7 to a tap beside each lane's clock pin, so the four lane pins see the same arrival. The top's own registers hang from their own taps of the hub, through a tree whose depth brings them to the lanes' registers' arrival (the lane pin arrival plus the lane's clock-tree path in its timing view). Each top SRAM has a leaf buffer of its own at its clock pin, beside the register tap nearest to it, since an SRAM on a register tap makes the tree builder put that tap's registers a level deeper. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, each part within a 40 um span and at most 20 loads (or the pool's largest leaf), with a copy of the buffer at each part's centre and a repeater half way to a part more than 40 um from its input's driver; the input net drives no more copies than the pool needs. After the tree, a trim balances the groups: each register tap, clock gate copy and SRAM leaf whose sinks arrive on average more than half a buffer early against a target gets one more buffer at its root, round by round on placement parasitics, and each lane gets one ahead of its tap in the same way. The target lies a fixed offset above the lanes' mean before the trim, chosen from the difference between placement parasitics and the routed layout's flat timing on an earlier build. The buffers ahead of the lane taps move the lane pins later than the 200 ps of the table above; the table's budgets plan the split, and the limits that the checks apply are the 595 ps insertion and 100 ps skew. ``ent_clk`` has its own short tree at the inner corner, where the level FIFO's read side and the level stream registers stand.
+At the top, the port buffer stands at the south ``core_clk`` pin and a repeater chain runs north on M7 in the channel between lanes 1 and 2 to a hub in the top channel. From the hub a balanced H runs along the top channel on M6 and M7 to a tap beside each lane's clock pin, so the four lane pins see the same arrival. The top's own registers and its clock gates hang from the trunk through a tree each, whose branch point brings them to the lanes' registers' arrival (the lane pin arrival plus the lane's clock-tree path in its timing view). Each branch leaves the trunk through a buffer of its own at the trunk driver that it taps, so that the branch's first span does not load the trunk net, which at an arm's end also runs about 84 um to each of its two lane taps. Each top SRAM has a leaf buffer of its own at its clock pin, beside the register tap nearest to it, since an SRAM on a register tap makes the tree builder put that tap's registers a level deeper. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, each part within a 40 um span and at most 20 loads (or the pool's largest leaf), with a copy of the buffer at each part's centre and a repeater half way to a part more than 40 um from its input's driver; the input net drives no more copies than the pool needs. After the tree, a trim balances the groups: each register tap, clock gate copy and SRAM leaf whose sinks arrive on average more than half a buffer early against a target gets one more buffer at its root, round by round on placement parasitics, and each lane gets one ahead of its tap in the same way. The target lies a fixed offset above the lanes' mean before the trim, chosen from the difference between placement parasitics and the routed layout's flat timing on an earlier build. The buffers ahead of the lane taps move the lane pins later than the 200 ps of the table above; the table's budgets plan the split, and the limits that the checks apply are the 595 ps insertion and 100 ps skew. ``ent_clk`` has its own short tree at the inner corner, where the level FIFO's read side and the level stream registers stand.
 
 Timing exceptions
 -----------------
