@@ -339,7 +339,7 @@ $(ENGINE)/5_2_route.odb: $(ENGINE)/5_2_route.hash
 # violations that the route stage left. Its buffering electrical repair stays
 # off, since on a copy of engine-r6 the repair on steiner estimates added
 # 5,332 buffers for 36 pins over the limit
-ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=slew
+ENGINE_ECO := $(ENGINE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=slew ECO_REPEATER=BUFx8_ASAP7_75t_R
 engine-eco: $(ENGINE)/5_3_eco.odb
 
 $(ENGINE)/5_3_eco.hash: $(ENGINE)/5_2_route.odb FORCE

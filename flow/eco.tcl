@@ -165,12 +165,18 @@ global_route -start_incremental
 
 # repairs
 # ECO_REPAIR timing repairs setup, slew and hold; slew only sizes the drivers
-# of the nets over a slew limit on the extracted wires
+# of the nets over a slew limit on the extracted wires, puts a repeater on
+# each wire that sizing leaves over the limit, and repairs hold
 if {$::env(ECO_REPAIR) eq "slew"} {
   source $::env(FLOW_DIR)/eco_sizing.tcl
   puts "slew violations on the extracted wires [sta::max_slew_violation_count]"
   puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
   puts "slew violations after sizing [sta::max_slew_violation_count]"
+  # a driver at its largest size still left two pins over the limit on
+  # engine-r12: the port buffers of dec_data[35] and dec_data[37], at the end
+  # of 81 um of M3 down the channel between lanes 1 and 2 behind a BUFx24
+  # (103.4 and 91.6 ps at SS), so a repeater halves each such wire
+  puts "repeaters added [repeat_slew_pins $block $out/eco_repeaters.rpt $::env(ECO_REPEATER)]"
   report_worst_slack -max -digits 3
 
   # hold repair within the margin

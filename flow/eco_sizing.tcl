@@ -82,3 +82,37 @@ proc size_slew_drivers {block report rounds} {
   }
   return $sized
 }
+
+# repeaters on the extracted wires
+# each input pin of a signal net that stays over a slew limit after sizing
+# gets a repeater half way between its net's driver and itself, which drives
+# that pin alone; the repeater's nets are estimated until final extracts them
+proc repeat_slew_pins {block report cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach pin [slew_pins $report] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "no repeater for $pin: not an input pin of a signal net"
+      continue
+    }
+    set drivers [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    if {[llength $drivers] != 1} {
+      puts "no repeater for $pin: its net has [llength $drivers] cell drivers"
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found_driver driver_x driver_y
+    lassign [$iterm getAvgXY] found_pin pin_x pin_y
+    if {!$found_driver || !$found_pin} {
+      puts "no repeater for $pin: a pin without a place"
+      continue
+    }
+    set x [expr {($driver_x + $pin_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $pin_y) / 2.0 / $dbu}]
+    set sta_pin [get_pins $pin]
+    insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list $x $y] -buffer_name eco_repeater
+    puts [format "repeater for %s at (%.2f, %.2f) um" $pin $x $y]
+    incr added
+  }
+  return $added
+}
