@@ -37,7 +37,7 @@ The top's stages started at 14:24 UTC, at 12 threads; the global route ran from 
 
 ``signoff run --record signoff/dq_engine.toml`` read SIGNOFF FAIL for ``dq_engine`` with 28 checks passed and one failed, ir: the static drop on VSS is 2.13 % (14.9 mV) against 1.5 %, at ``core_clk_gates_branch_1`` (343.0, 166.86 um); VDD passed at 1.05 %. Slack passed (setup +0.0357 ns at SS, hold +0.0077 ns at FF; the input-port paths into ``u_packet`` that failed on engine-r10 pass), and so did routing (no router violation), drc (the deck), lvs, electrical, levels (the lane's report reads PASS), equiv, rtl, coverage, mutants, gatesim, bench, power (182.2 mW) and the rest.
 
-The drop lies on the VSS rail of the top row under the notch's south edge (y = 166.86 um), between the row's west end at x = 342.36 um, where the rows are cut back 8 um from the inner corner, and the first VSS M3 strap at x = 346.39 um. That rail segment is fed from its east end alone, and it holds the scripted trunk's two BUFx16f gate-branch buffers (``core_clk_gates_branch_1`` at x = 343.0 um and ``core_clk_gates_1`` at 344.2 um) and several level FIFO and port buffers. On engine-r10 the same node read 9.74 mV (1.39 %), within the limit; on engine-r11 ``core_clk_gates_1`` and three more buffers stand on the segment, and it reads 14.9 mV. The supply shapes within 26 um east of the inner corner are the same in both builds' grid databases, so the bands did not change the grid. The cause is the dead-end rail with the trunk's strongest buffers on it; it was read after the build and no fix has run.
+The drop lies on the VSS rail of the top row under the notch's south edge (y = 166.86 um), between the row's west end at x = 342.36 um, where the rows are cut back 8 um from the inner corner, and the first VSS strap at x = 346.39 um (an M5 strap; read again for engine-r12 in route-12.rst, it stopped short of this rail and did not feed it). That rail segment is fed from its east end alone, and it holds the scripted trunk's two BUFx16f gate-branch buffers (``core_clk_gates_branch_1`` at x = 343.0 um and ``core_clk_gates_1`` at 344.2 um) and several level FIFO and port buffers. On engine-r10 the same node read 9.74 mV (1.39 %), within the limit; on engine-r11 ``core_clk_gates_1`` and three more buffers stand on the segment, and it reads 14.9 mV. The supply shapes within 26 um east of the inner corner are the same in both builds' grid databases, so the bands did not change the grid. The cause is the dead-end rail with the trunk's strongest buffers on it; it was read after the build and no fix has run.
 
 The own checks on engine-r11, flat with lane-r11's netlists and parasitics:
 
