@@ -3,7 +3,7 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of engine-r11, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r11_units.png)
+![routed engine of engine-r12, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r12_units.png)
 
 The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, and the lane rebuilt from a clean checkout of 9f02fbf (lane-r7) came out identical, with the same sign-off figures. The top, `dq_engine`, was not signed off on engine-r6, which missed on 79 router violations and 10 LVS shorts at the inner corner of the L and on slew at two SRAM clock pins. On engine-e7 (runs/route-7.rst) the rows at the inner corner are cut back and the SRAM leaves are clocked at their pins, and the detailed route ended with no violation. The ECO stage, now the last step before the top's final database, then sized 2 drivers over the slew limit, added 53 hold buffers where the extracted routes read hold -7.0 ps at FF, and routed the changed nets again. Sign-off of engine-e7 read SIGNOFF PASS for `dq_engine`, with 29 checks passed: setup +0.017 ns at SS, hold +0.009 ns at FF, no slew pin over its limit, no router violation, LVS and the DRC deck clean, and IR 0.87 %. The project's own clock checks still miss at the top on engine-e7 (flat skew 128.7 ps at SS, one clock pin at 77.5 ps, trunk segments below M6).
 
@@ -14,6 +14,8 @@ A clean build of these changes (lane-r9 and engine-r9, runs/route-9.rst: a clean
 A clean build of 8077e1f (lane-r10 and engine-r10, runs/route-10.rst) followed. Its tree stage pools the leaves that share an input net with a far leaf and parts their loads together, so a group's root no longer drives a copy for every part of every leaf. At the top, no clock pin is over 60 ps at SS, TT or FF any more (worst 58.5 ps at SS, from the own check's pin tables) and the flat skew is 73.4 ps at SS; flat timing passes at every corner and mode but one (setup +15.4 ps at SS), and at FF in shift mode hold reads -1.4 ps on input-port paths into `u_packet`, and 38 trunk segments below M6 are over 2 um. `dq_engine` read SIGNOFF FAIL on routing, with 6 router violations left at the notch edges (`lvl_data[9]` on M2 at the west edge, a net of `u_level_fifo` on M5 at the south edge), and on hold at FF, -0.0034 ns on 3 input-port paths into `u_packet`. `dq_lane` read SIGNOFF FAIL on electrical: the route with the wider trunk guides left 6 scan-enable pins at 91.1 ps against the 90 ps slew limit. The lane's final database now comes from its ECO stage (276ab7b), and lane-r10's route through it (lane-e4) read SIGNOFF PASS with 29 checks; no clean build has that change yet.
 
 A clean build of a579cf9 (lane-r11 and engine-r11, runs/route-11.rst) followed, with two changes at the top. The layers whose tracks run along a notch edge are obstructed in a band of 0.1 um beside it (573f1d4), and the top's detailed route and ECO ended with no router violation. The ECO reads the extracted wires ahead of the SDC (a579cf9), since the port budgets take their reference register from the timing at the time the SDC is read: read before the wires, that register stood 21.5 ps after the mean at FF, and the ECO's hold repair left the input ports 3.4 ps short at sign-off (engine-q1). `dq_lane` read SIGNOFF PASS on a clean build with its ECO in the chain (setup +0.015 ns, hold +0.008 ns, 28 checks). `dq_engine` read SIGNOFF FAIL on one check, ir: the static drop on VSS is 2.13 % against 1.5 %, on the top row's rail under the notch's south edge, which is fed from one end only and now holds the scripted trunk's two gate-branch buffers (engine-r10: 1.39 % at the same node). Slack, routing, drc, lvs, levels and the rest passed (setup +0.036 ns at SS, hold +0.008 ns at FF). Flat timing passes at every corner and mode (hold +7.7 ps at FF), flat skew is 76.1 ps at SS and insertion 494.4 ps, one trim buffer's clock input reads 61.8 ps at SS against 60 ps, and 40 trunk segments below M6 are over 2 um (worst 20.25 um on M5 in a tree-builder root net beside the level SRAMs). The scan check at both levels, the scan-port, SLVT (engine 23.2 %), channel and utilization (54.0 %) checks and the four-state simulation pass.
+
+The top was then rebuilt from its floorplan on lane-r11 (engine-r12, runs/route-12.rst) with three changes. The VSS M5 strap nearest the row's west end had stopped short of that rail, because a south notch pin stood 84 nm beside it; the south pin row now starts 48 nm further west, so every strap under it reaches the rail, and the grid stage fails on any stretch of a rail farther than the strap pitch from a via stack to M5 (20ed94a). Each branch of the top's clock tree leaves the trunk through a buffer of its own, so that the branch no longer loads the arm end that drives two lane taps (90a5b0f). The ECO puts a repeater half way along a wire that driver sizing leaves over the slew limit, which two 81 um port wires on M3 needed on this build (f506383). `dq_engine` read SIGNOFF PASS with 29 checks: VSS drop 0.78 % and VDD 0.99 %, setup +0.038 ns at SS, hold +0.009 ns at FF, no router violation, 182.6 mW. The first sign-off run of engine-r12 read every measured item within its limit and failed only on the pending row for the drop, which was then removed. Flat timing passes at every corner and mode (setup +15.3 ps at SS, hold +8.2 ps at FF), the flat skew is 65.8 ps at SS and the insertion 475.0 ps, and no clock pin is over 60 ps at any corner (worst 53.5 ps); the top's trunk check still fails (40 segments below M6 over 2 um, worst 15.29 um). `dq_lane` read SIGNOFF PASS again in the same make. engine-r12 is not a clean build: the lane and the top's synthesis were copied from the clean build of a579cf9, whose stages the later commits leave unchanged except the lane's ECO stage, which ran again and wrote the same database.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
@@ -44,11 +46,11 @@ Builds after the release moved these figures. lane-r6 and engine-r6 are one clea
 | top sign-off | FAIL (record and release) | SIGNOFF PASS, 29 checks | engine-e7, runs/route-7.rst |
 | top router violations | 2 (M7, beside core_clk); 79 on engine-r6 | 0 after the detailed route, with the rows cut back at the inner corner (engine-e7); 6 at the notch edges after the ECO (engine-r10); 0 after the detailed route and the ECO with the notch bands (engine-r11) | engine-e7, runs/route-7.rst; engine-r10, engine-r11, runs/route-11.rst |
 | top SRAM clock arrival on placement parasitics, against the top's registers | 445 to 489 ps against 419 ps (engine-r6) | 412 to 441 ps against 420 ps | engine-e7 |
-| top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO | engine-e7 |
-| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9); 73.4, 61.4, 55.4 ps (engine-r10); 76.1, 66.0, 61.7 ps (engine-r11) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst; engine-r10, runs/route-10.rst; engine-r11, runs/route-11.rst |
-| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9); 58.5 ps, none over at SS, TT or FF, with the pooled leaf split (engine-r10); 61.8 ps at a trim buffer's input at SS, the one pin over (engine-r11) | engine-e8, engine-r9, engine-r10, engine-r11 |
-| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9), 38 with the wider trunk guides (engine-r10), 40 (engine-r11); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3, and the clean builds' lane-r10 and lane-r11) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst |
-| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top SIGNOFF FAIL on routing alone, 2 router violations (lane-r9, engine-r9 of 2dce34e). Lane SIGNOFF FAIL on electrical, 6 pins at 91.1 ps; top SIGNOFF FAIL on routing, hold at FF (-0.0034 ns on 3 input-port paths) and levels (lane-r10, engine-r10 of 8077e1f); lane-r10's route through the lane's ECO SIGNOFF PASS (lane-e4). Lane SIGNOFF PASS; top SIGNOFF FAIL on ir alone, VSS drop 2.13 % (lane-r11, engine-r11 of a579cf9) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst |
+| top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO (engine-e7); 4 pins, 2 cleared by sizing and 2 by a repeater half way along their 81 um wires (engine-r12) | engine-e7, engine-r12 |
+| top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9); 73.4, 61.4, 55.4 ps (engine-r10); 76.1, 66.0, 61.7 ps (engine-r11); 65.8, 57.6, 53.9 ps (engine-r12) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst; engine-r10, runs/route-10.rst; engine-r11, runs/route-11.rst; engine-r12, runs/route-12.rst |
+| worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9); 58.5 ps, none over at SS, TT or FF, with the pooled leaf split (engine-r10); 61.8 ps at a trim buffer's input at SS, the one pin over (engine-r11); 53.5 ps, none over, with the branches buffered at the trunk (engine-r12) | engine-e8, engine-r9, engine-r10, engine-r11, engine-r12 |
+| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9), 38 with the wider trunk guides (engine-r10), 40 (engine-r11), 40 (engine-r12); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3, and the clean builds' lane-r10 and lane-r11) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst |
+| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top SIGNOFF FAIL on routing alone, 2 router violations (lane-r9, engine-r9 of 2dce34e). Lane SIGNOFF FAIL on electrical, 6 pins at 91.1 ps; top SIGNOFF FAIL on routing, hold at FF (-0.0034 ns on 3 input-port paths) and levels (lane-r10, engine-r10 of 8077e1f); lane-r10's route through the lane's ECO SIGNOFF PASS (lane-e4). Lane SIGNOFF PASS; top SIGNOFF FAIL on ir alone, VSS drop 2.13 % (lane-r11, engine-r11 of a579cf9). Top rebuilt from its floorplan on lane-r11, not a clean build: SIGNOFF PASS, 29 checks (engine-r12 of f506383) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst, runs/route-12.rst |
 | mutant survivors in the lane's carry-save compare | bit 14 of b & c survives at the engine | shown unreachable; bit 11 of the same term caught in every lane by the bench run `small_levels` | runs/mutants.rst |
 
 The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is bounded at 6 iterations. The 79 lay at the inner corner of the L, where the level FIFO had filled the rows that the notch pins' routes pass, and the floorplan now cuts the rows back from a box of 14 by 6 um there (51fcedb). The clock tree stage's leaf split had moved the top SRAMs' leaf buffers to the SRAMs' origins, up to 62 um from their clock pins, and now measures a macro at its clock pin (9f02fbf).
@@ -162,11 +164,9 @@ Closed on engine-e7: the top's router violations at the inner corner (0 after th
 
 Open (each with its figure in signoff/pending):
 
-- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On the clean build of a579cf9 (lane-r11, engine-r11, runs/route-11.rst) the lane read SIGNOFF PASS and the top SIGNOFF FAIL on ir alone; the own top clock check (one pin at 61.8 ps) and trunk wire check failed, and every other own check passed.
-- Top IR drop on VSS: 2.13 % against 1.5 % on engine-r11 (1.39 % on engine-r10 at the same node), on the top row's rail under the notch's south edge between the row's west end (x = 342.36 um, where the rows are cut back from the inner corner) and the first VSS M3 strap (x = 346.39 um). That rail is fed from one end, and it holds the scripted trunk's two BUFx16f gate-branch buffers. A strap at the row's west end, or keeping the trunk's buffers off that segment, is the next step; neither has run.
+- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On engine-r12 (runs/route-12.rst), the top rebuilt from its floorplan at f506383 on the lane of the clean build of a579cf9, both levels read SIGNOFF PASS and every own check passed except the top's trunk wire check; a clean build of these commits has not run.
 - The stages before the route read the SDC ahead of their estimated wires, so their port budgets reference a register chosen on timing without wires; the ECO, which repairs hold last, now reads the extracted wires first. The lane's SDC takes its reference the same way.
-- Short trunk segments below M6 at the top: 40 on engine-r11 (worst 20.25 um on M5 in the tree builder's root net of one register group, beside the level SRAMs), 38 on engine-r10, 36 on engine-r9 and 22 on engine-e8, the best. The trunk guides two gcells wider on the clock layers, the third attempt at this class, closed it in the lane (none over 2 um on lane-r10 and lane-r11) and not at the top; the class stays open at the top with its best figure. Read one by one on engine-r10: 4 segments of the scripted trunk's gate branch ran on M3 along the notch's west edge (gone on engine-r11 with the notch bands), 2 were mid-net M4 segments of tree-builder nets, and 32 of 2.0 to 3.74 um lay within 2.5 um of a buffer pin, where the route climbs to M6 over a jog on M4 or M5, just past the 2 um pin-access allowance.
-- Clock slew and skew at the top: skew passes the own check on engine-r11 (76.1 ps at SS); one clock pin, a trim buffer's input, reads 61.8 ps at SS against 60 ps (engine-r10: none over 60 ps). Their rows stay until a signed-off top shows them.
-- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top on engine-e7, 79 minutes on engine-r10, 48 minutes at 12 threads on engine-r11). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
+- Short trunk segments below M6 at the top: 40 on engine-r12 (worst 15.29 um on M5 in the register tap net core_clk_registers_0_0_0_1_net) and on engine-r11 (worst 20.25 um on M5 in the tree builder's root net of one register group, beside the level SRAMs), 38 on engine-r10, 36 on engine-r9 and 22 on engine-e8, the best. The trunk guides two gcells wider on the clock layers, the third attempt at this class, closed it in the lane (none over 2 um on lane-r10 and lane-r11) and not at the top; the class stays open at the top with its best figure. Read one by one on engine-r10: 4 segments of the scripted trunk's gate branch ran on M3 along the notch's west edge (gone on engine-r11 with the notch bands), 2 were mid-net M4 segments of tree-builder nets, and 32 of 2.0 to 3.74 um lay within 2.5 um of a buffer pin, where the route climbs to M6 over a jog on M4 or M5, just past the 2 um pin-access allowance.
+- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top on engine-e7, 79 minutes on engine-r10, 48 minutes at 12 threads on engine-r11, 48.5 minutes for 338 nets on engine-r12). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304); fences built directly as database regions have not been tried.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
