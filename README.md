@@ -15,7 +15,7 @@ A clean build of 8077e1f (lane-r10 and engine-r10, runs/route-10.rst) followed. 
 
 A clean build of a579cf9 (lane-r11 and engine-r11, runs/route-11.rst) followed, with two changes at the top. The layers whose tracks run along a notch edge are obstructed in a band of 0.1 um beside it (573f1d4), and the top's detailed route and ECO ended with no router violation. The ECO reads the extracted wires ahead of the SDC (a579cf9), since the port budgets take their reference register from the timing at the time the SDC is read: read before the wires, that register stood 21.5 ps after the mean at FF, and the ECO's hold repair left the input ports 3.4 ps short at sign-off (engine-q1). `dq_lane` read SIGNOFF PASS on a clean build with its ECO in the chain (setup +0.015 ns, hold +0.008 ns, 28 checks). `dq_engine` read SIGNOFF FAIL on one check, ir: the static drop on VSS is 2.13 % against 1.5 %, on the top row's rail under the notch's south edge, which is fed from one end only and now holds the scripted trunk's two gate-branch buffers (engine-r10: 1.39 % at the same node). Slack, routing, drc, lvs, levels and the rest passed (setup +0.036 ns at SS, hold +0.008 ns at FF). Flat timing passes at every corner and mode (hold +7.7 ps at FF), flat skew is 76.1 ps at SS and insertion 494.4 ps, one trim buffer's clock input reads 61.8 ps at SS against 60 ps, and 40 trunk segments below M6 are over 2 um (worst 20.25 um on M5 in a tree-builder root net beside the level SRAMs). The scan check at both levels, the scan-port, SLVT (engine 23.2 %), channel and utilization (54.0 %) checks and the four-state simulation pass.
 
-The top was then rebuilt from its floorplan on lane-r11 (engine-r12, runs/route-12.rst) with three changes. The VSS M5 strap nearest the row's west end had stopped short of that rail, because a south notch pin stood 84 nm beside it; the south pin row now starts 48 nm further west, so every strap under it reaches the rail, and the grid stage fails on any stretch of a rail farther than the strap pitch from a via stack to M5 (20ed94a). Each branch of the top's clock tree leaves the trunk through a buffer of its own, so that the branch no longer loads the arm end that drives two lane taps (90a5b0f). The ECO puts a repeater half way along a wire that driver sizing leaves over the slew limit, which two 81 um port wires on M3 needed on this build (f506383). `dq_engine` read SIGNOFF PASS with 29 checks: VSS drop 0.78 % and VDD 0.99 %, setup +0.038 ns at SS, hold +0.009 ns at FF, no router violation, 182.6 mW. The first sign-off run of engine-r12 read every measured item within its limit and failed only on the pending row for the drop, which was then removed. Flat timing passes at every corner and mode (setup +15.3 ps at SS, hold +8.2 ps at FF), the flat skew is 65.8 ps at SS and the insertion 475.0 ps, and no clock pin is over 60 ps at any corner (worst 53.5 ps); the top's trunk check still fails (40 segments below M6 over 2 um, worst 15.29 um). `dq_lane` read SIGNOFF PASS again in the same make. engine-r12 is not a clean build: the lane and the top's synthesis were copied from the clean build of a579cf9, whose stages the later commits leave unchanged except the lane's ECO stage, which ran again and wrote the same database.
+The top was then rebuilt from its floorplan on lane-r11 (engine-r12, runs/route-12.rst) with three changes. The drop of engine-r11 had a cause beyond the cut-back row: the VSS M5 strap nearest that rail's west end stopped short of it, because a south notch pin stood 84 nm beside the strap, and the rail was fed from 9.4 um away; the south pin row now starts 48 nm further west, so every strap under it reaches the rail, and the grid stage fails on any stretch of a rail farther than the strap pitch from a via stack to M5 (20ed94a). Each branch of the top's clock tree leaves the trunk through a buffer of its own, so that the branch no longer loads the arm end that drives two lane taps (90a5b0f). The ECO puts a repeater half way along a wire that driver sizing leaves over the slew limit, which two 81 um port wires on M3 needed on this build (f506383). `dq_engine` read SIGNOFF PASS with 29 checks: VSS drop 0.78 % and VDD 0.99 %, setup +0.038 ns at SS, hold +0.009 ns at FF, no router violation, 182.6 mW. The first sign-off run of engine-r12 read every measured item within its limit and failed only on the pending row for the drop, which was then removed. Flat timing passes at every corner and mode (setup +15.3 ps at SS, hold +8.2 ps at FF), the flat skew is 65.8 ps at SS and the insertion 475.0 ps, and no clock pin is over 60 ps at any corner (worst 53.5 ps); the top's trunk check still fails (40 segments below M6 over 2 um, worst 15.29 um). `dq_lane` read SIGNOFF PASS again in the same make. engine-r12 is not a clean build: the lane and the top's synthesis were copied from the clean build of a579cf9, whose stages the later commits leave unchanged except the lane's ECO stage, which ran again and wrote the same database.
 
 Release 1.0 is commit 9be0e75. It was built from a clean clone with `make -k signoff` and judged by `signoff run --release` at both levels (runs/release-1.0.rst), and it is not signed off. Rows of the table below that name no other run come from that build.
 
