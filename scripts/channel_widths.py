@@ -1,8 +1,10 @@
-"""Hold the engine's lane channels and top channel to the specification's widths.
+"""Hold the engine's lane channels and top channel to the specification's widths, and count
+the top's cells placed in the top channel by unit.
 
 usage: openroad -python -exit scripts/channel_widths.py ENGINE_DATABASE
 """
 import os
+import re
 import sys
 
 import odb
@@ -14,6 +16,9 @@ LANE_CHANNEL_UM = 8.016
 LANE_CHANNEL_TOLERANCE_UM = 0.001
 TOP_CHANNEL_UM = 18.1
 TOP_CHANNEL_TOLERANCE_UM = 0.05
+
+# physical-only cells, which are not counted among the cells placed in a channel
+PHYSICAL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 failures = []
 
@@ -66,6 +71,26 @@ def main():
         check(abs(height - TOP_CHANNEL_UM) <= TOP_CHANNEL_TOLERANCE_UM,
               f"top channel over {lane.getName()} is {height:.3f} um, "
               f"{TOP_CHANNEL_UM:.1f} +- {TOP_CHANNEL_TOLERANCE_UM:.2f} planned")
+
+    # cells of the top whose centre lies in the top channel, by unit (the first level of a
+    # hierarchical instance name); a report of the placement, not a check
+    channel_low = max(lane.getBBox().yMax() for lane in lanes)
+    channel_high = corner_y * um
+    units = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(PHYSICAL_MASTERS):
+            continue
+        box = inst.getBBox()
+        if channel_low <= (box.yMin() + box.yMax()) / 2 < channel_high:
+            # an escaped slash belongs to a flat name that a tool built from a net's name
+            levels = re.split(r"(?<!\\)/", inst.getName())
+            unit = levels[0] if len(levels) > 1 else "outside any unit (clock, repair and port buffers)"
+            units[unit] = units.get(unit, 0) + 1
+    print(f"top channel cells: {sum(units.values())} placed between y = {channel_low / um:.3f} "
+          f"and {corner_y:.3f} um, without fill, tap and decap cells")
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        print(f"  {unit}: {count}")
 
     print(f"CHANNELS {'FAIL' if failures else 'PASS'}: {len(failures)} failed, inner corner at ({corner_x:.3f}, {corner_y:.3f}) um")
     sys.exit(1 if failures else 0)
