@@ -97,6 +97,9 @@ engine-q2   dq_engine  drop read              n/a       n/a       n/a        n/a
 engine-q3   dq_engine  clock tree             n/a       n/a       n/a        n/a       n/a  branch buffers, engine-r11 placed     route-12.rst
 engine-r12  dq_engine  global route           +0.003    n/a       -0.013     0         n/a  fed rails, 1,133 hold buffers         route-12.rst
 engine-r12  dq_engine  ECO, sign-off          +0.038    n/a       +0.009     n/a       0    ECO repeaters; VSS 0.78 %             route-12.rst
+lane-r13    dq_lane    ECO, sign-off          +0.015    n/a       +0.008     0         0    clean build, SIGNOFF PASS, 28 checks  route-13.rst
+engine-r13  dq_engine  global route           +0.003    n/a       -0.013     0         n/a  clean build, 1,133 hold buffers       route-13.rst
+engine-r13  dq_engine  ECO, sign-off          +0.038    n/a       +0.009     n/a       0    clean build, SIGNOFF PASS, 29 checks  route-13.rst
 ==========  =========  =====================  ========  ========  =========  ========  ===  ====================================  ========================
 
 Runs lane-c1 and later are timed with propagated clocks, the routed ones with extracted parasitics; their DRC column gives the router's own count, and sign-off's rule check and deck counts are in the records. The engine's figures in the flow's own mode include the path from ``scan_en`` into the entropy domain, which sign-off's modes do not time. Run lane-p1r is lane-p1's global placement timed again with the flow constraints that followed from it. Run lane-p2 is the lane sized with the placement growth allowance, with the figures read before setup repair (3,022 failing endpoints). Run lane-p4 was stopped during setup repair, and its figures are those at the stop. Runs lane-p3 and lane-p5 place the same netlist, lane-p5 with electrical repair that sees the wire load. The hold column is read before any hold repair. For the placed runs, the overflow column comes from the global-route trial of the engine. Runs lane-a1 and lane-a2 place trial RTL, kept outside the repository for lane-a1, up to setup repair. Runs lane-g5 and engine-g4 are setup repairs in a session of their own on another run's global routes, and wrote no database. Runs engine-e4 and engine-e5 place the top on the lane views of release 1.0, and engine-e6 on those of lane-r5. The early sign-off runs of both levels are described in early-signoff.rst, and the checks shown to fail on a bad input in flow-checks.rst.

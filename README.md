@@ -3,7 +3,9 @@ Chimbote-DQ
 
 Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, in ASAP7 at 800 MHz at the long-life grade. It takes the transform coefficients of up to four transform candidates of one transform unit, runs the four-state trellis over quantizers Q0 and Q1 in one lane per candidate at one coefficient per cycle, and returns the winning candidate on the decision port and its levels on a level stream in the entropy coder's clock domain. The top, `dq_engine`, holds four hardened lane partitions (`dq_lane`) and four of the 20 `fakeram_256x64` SRAMs.
 
-![routed engine of engine-r12, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r12_units.png)
+![routed engine of engine-r13, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r13_units.png)
+
+Both levels are signed off on one clean build. A clean clone of 97dba28, built by `make -k signoff` into an empty build folder (lane-r13 and engine-r13, runs/route-13.rst), gave SIGNOFF PASS for `dq_lane` with 28 checks (setup +0.015 ns at SS in the add-compare-select loop, hold +0.008 ns at FF) and for `dq_engine` with 29 checks (setup +0.038 ns at SS, hold +0.009 ns at FF, static drop 0.99 % on VDD and 0.78 % on VSS, 182.6 mW). Every own check of that build passes but one: flat timing at SS, TT and FF in both modes (setup +15.3 ps at SS, hold +8.2 ps at FF), the flat insertion (475.0 ps) and skew (65.8 ps at SS), clock slew at every clock pin at every corner (worst 53.5 ps), the lane's trunk wires, scan shift through all 20 chains at both levels, the scan ports, SLVT, channels, lane utilization and the four-state simulation. The one that fails is the top's trunk wire check: 40 clock trunk segments below M6 are longer than the 2 um of pin access (worst 15.29 um on M5). Three attempts did not close that class, and it stays open in signoff/pending with its best figure, 22 segments on engine-e8. The paragraphs below give the builds that led there.
 
 The lane is signed off. A clean build of both levels from commit 8394032 (runs/route-6.rst) gave SIGNOFF PASS for `dq_lane` on lane-r6, with setup +0.016 ns at SS in the add-compare-select loop and hold +0.008 ns at FF, and the lane rebuilt from a clean checkout of 9f02fbf (lane-r7) came out identical, with the same sign-off figures. The top, `dq_engine`, was not signed off on engine-r6, which missed on 79 router violations and 10 LVS shorts at the inner corner of the L and on slew at two SRAM clock pins. On engine-e7 (runs/route-7.rst) the rows at the inner corner are cut back and the SRAM leaves are clocked at their pins, and the detailed route ended with no violation. The ECO stage, now the last step before the top's final database, then sized 2 drivers over the slew limit, added 53 hold buffers where the extracted routes read hold -7.0 ps at FF, and routed the changed nets again. Sign-off of engine-e7 read SIGNOFF PASS for `dq_engine`, with 29 checks passed: setup +0.017 ns at SS, hold +0.009 ns at FF, no slew pin over its limit, no router violation, LVS and the DRC deck clean, and IR 0.87 %. The project's own clock checks still miss at the top on engine-e7 (flat skew 128.7 ps at SS, one clock pin at 77.5 ps, trunk segments below M6).
 
@@ -49,8 +51,8 @@ Builds after the release moved these figures. lane-r6 and engine-r6 are one clea
 | top data slew on the extracted routes, before the ECO | 36 pins over 90 ps in sign-off (engine-r6) | 2 pins, both cleared by driver sizing in the ECO (engine-e7); 4 pins, 2 cleared by sizing and 2 by a repeater half way along their 81 um wires (engine-r12) | engine-e7, engine-r12 |
 | top flat clock skew at SS, TT, FF (own check) | 128.7, 104.3, 92.7 ps (engine-e7, engine-r8) | 68.4, 58.7, 54.1 ps before the ECO (engine-e8); 77.8 ps at SS after the ECO on the clean build (engine-r9); 73.4, 61.4, 55.4 ps (engine-r10); 76.1, 66.0, 61.7 ps (engine-r11); 65.8, 57.6, 53.9 ps (engine-r12) | engine-e8, runs/route-8.rst; engine-r9, runs/route-9.rst; engine-r10, runs/route-10.rst; engine-r11, runs/route-11.rst; engine-r12, runs/route-12.rst |
 | worst top clock pin slew (own check) | 77.5 ps at a split leaf copy (engine-e7) | 59.7 ps at lane 1's tap input (engine-e8); 77.5 ps at a split leaf copy, 20 pins over at SS (engine-r9); 58.5 ps, none over at SS, TT or FF, with the pooled leaf split (engine-r10); 61.8 ps at a trim buffer's input at SS, the one pin over (engine-r11); 53.5 ps, none over, with the branches buffered at the trunk (engine-r12) | engine-e8, engine-r9, engine-r10, engine-r11, engine-r12 |
-| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9), 38 with the wider trunk guides (engine-r10), 40 (engine-r11), 40 (engine-r12); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3, and the clean builds' lane-r10 and lane-r11) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst |
-| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top SIGNOFF FAIL on routing alone, 2 router violations (lane-r9, engine-r9 of 2dce34e). Lane SIGNOFF FAIL on electrical, 6 pins at 91.1 ps; top SIGNOFF FAIL on routing, hold at FF (-0.0034 ns on 3 input-port paths) and levels (lane-r10, engine-r10 of 8077e1f); lane-r10's route through the lane's ECO SIGNOFF PASS (lane-e4). Lane SIGNOFF PASS; top SIGNOFF FAIL on ir alone, VSS drop 2.13 % (lane-r11, engine-r11 of a579cf9). Top rebuilt from its floorplan on lane-r11, not a clean build: SIGNOFF PASS, 29 checks (engine-r12 of f506383) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst, runs/route-12.rst |
+| trunk segments below the trunk layers over 2 um | top 47, lane 12 | top 22 (engine-e8), 36 (engine-r9), 38 with the wider trunk guides (engine-r10), 40 (engine-r11), 40 (engine-r12 and engine-r13); lane 4 (lane-k2, lane-r9), none with the wider trunk guides (lane-k3, and the clean builds' lane-r10 and lane-r11) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst |
+| a clean build's sign-off, both levels | not run | lane SIGNOFF PASS; top SIGNOFF FAIL on coverage (a bench crash in one coverage build), every other check passed (lane-r8, engine-r8 of 93883b8). Lane SIGNOFF PASS; top SIGNOFF FAIL on routing alone, 2 router violations (lane-r9, engine-r9 of 2dce34e). Lane SIGNOFF FAIL on electrical, 6 pins at 91.1 ps; top SIGNOFF FAIL on routing, hold at FF (-0.0034 ns on 3 input-port paths) and levels (lane-r10, engine-r10 of 8077e1f); lane-r10's route through the lane's ECO SIGNOFF PASS (lane-e4). Lane SIGNOFF PASS; top SIGNOFF FAIL on ir alone, VSS drop 2.13 % (lane-r11, engine-r11 of a579cf9). Top rebuilt from its floorplan on lane-r11, not a clean build: SIGNOFF PASS, 29 checks (engine-r12 of f506383). Lane SIGNOFF PASS, 28 checks, and top SIGNOFF PASS, 29 checks, from one clean checkout (lane-r13, engine-r13 of 97dba28) | runs/route-8.rst, runs/route-9.rst, runs/route-10.rst, runs/route-11.rst, runs/route-12.rst, runs/route-13.rst |
 | mutant survivors in the lane's carry-save compare | bit 14 of b & c survives at the engine | shown unreachable; bit 11 of the same term caught in every lane by the bench run `small_levels` | runs/mutants.rst |
 
 The lane's slew misses lay on logic that tie cells held constant behind module ports, which no timing path reaches and so no repair buffered; the floorplan stage now ties such logic off (8405cfd). The lane's loop is shortened by the carry-save compare (runs/lane-acs-2.rst), after moving the operand select ahead made it worse (runs/lane-acs-1.rst), and the setup repair on the global routes (bd3510a) closed what the routes cost. The top's detailed route kept 4 violations through its later iterations on engine-e5 and 79 on engine-r6, so the route is bounded at 6 iterations. The 79 lay at the inner corner of the L, where the level FIFO had filled the rows that the notch pins' routes pass, and the floorplan now cuts the rows back from a box of 14 by 6 um there (51fcedb). The clock tree stage's leaf split had moved the top SRAMs' leaf buffers to the SRAMs' origins, up to 62 um from their clock pins, and now measures a macro at its clock pin (9f02fbf).
@@ -58,45 +60,45 @@ The lane's slew misses lay on logic that tie cells held constant behind module p
 Targets and results
 -------------------
 
-Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record`, on release 1.0 (commit 9be0e75), on the clean build of 8394032 for the lane (lane-r6, runs/route-6.rst, which lane-r7 repeated exactly), and on engine-e7 for the top (runs/route-7.rst), and own checks from the same builds. The figures of engine-r6 are in its record. The SRAM has a typical view only, so every figure that depends on it is an estimate.
+Timing is at the SS corner with the specification's derates and 40 ps of setup uncertainty. Sign-off figures are from `signoff run --record`, on release 1.0 (commit 9be0e75) and on the clean build of 97dba28 (lane-r13 and engine-r13, runs/route-13.rst), and own checks from the same builds. The figures of earlier builds are in their records and in the table above. The SRAM has a typical view only, so every figure that depends on it is an estimate.
 
-| Target | Limit | Release 1.0 | lane-r6, engine-e7 | Source |
+| Target | Limit | Release 1.0 | lane-r13, engine-r13 | Source |
 | --- | --- | --- | --- | --- |
 | throughput, 16x16 units with four candidates | 260 cycles a unit | 258.26 | 258.26 | bench `workload` |
 | decision latency | 20 core cycles | 18 | 18 | bench |
 | 64x64 tree unit, 4:2:0 | 6,536 cycles | 6,436 (32x32 and 4x4 units), 6,525 for a 4x4 stream scaled to a tree unit | 6,436 and 6,525 | bench `mixed` |
 | coverage, lines and branches | 90 % | 100 % and 100 % at both levels | 100 % and 100 % at both levels | sign-off |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14, engine 27 and 19 on 8f04821; the engine survivor in the lane's carry-save compare is unreachable (runs/mutants.rst) | sign-off |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 27 and 14, engine 28 and 19 (six lane survivors unreachable from the engine's inputs, runs/coverage.rst) | lane 27 and 14, engine 27 and 19; the lane survivors and the engine survivor are listed with their reasons (runs/coverage.rst, runs/mutants.rst) | sign-off |
 | lane cells, first synthesis | 146,000 in the limits | 73,707 synthesized, 88,327 placed | 76,261 synthesized, 71,293 counted by sign-off | sign-off |
-| lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | +0.016 ns, in the add-compare-select loop | sign-off |
+| lane setup slack | 0 | -0.117 ns, 3,139 endpoints, in the add-compare-select loop | +0.015 ns, in the add-compare-select loop | sign-off |
 | lane hold slack | 0 | +0.006 ns, passes at SS, TT and FF | +0.008 ns at FF, passes at SS, TT and FF | sign-off |
-| lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | 34.9 ps, 20.9 ps | sign-off |
-| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | 37.8 ps in the lane (sign-off) | own flat clock check |
-| lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | 12 segments below M5 over 2 um, worst 8.66 um on M4 | own wire check |
-| lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | none over, worst 88.8 ps | sign-off |
+| lane clock skew and port skew | 50 ps in the lane, 62.5 ps | 37.5 ps, 14.8 ps | 35.1 ps, 21.3 ps | sign-off |
+| clock slew at every lane clock pin | 60 ps | 59.4 ps at SS, 42.8 ps at TT, 34.9 ps at FF | 38.9 ps in the lane (sign-off); no lane clock pin over 60 ps at SS, TT or FF in the flat check | own flat clock check |
+| lane trunks on M5 and M6 | pin access only below | 17 segments below M5 over 2 um, worst 4.39 um on M4 | none below M5 over 2 um | own wire check |
+| lane data slew | 90 ps | 126 pins over at SS, worst 377.5 ps in `u_rate` | none over, worst 80.9 ps | sign-off |
 | lane DRC, LVS, IR | clean, 0.5 % | pass, 0.36 % | pass, 0.32 % | sign-off |
 | lane power, workload | | 38.1 mW | 38.2 mW | sign-off |
-| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS | runs/release-1.0.rst, runs/route-6.rst |
-| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | +0.017 ns at SS | sign-off |
+| lane sign-off | SIGNOFF PASS | OPEN (record), FAIL (release) | SIGNOFF PASS, 28 checks | runs/release-1.0.rst, runs/route-13.rst |
+| engine setup slack | 0 | -0.095 ns at the lane-3 scan-out pin (14 endpoints); -0.021 ns on the level FIFO's free count with the chain-end exception of 1912bb5 | +0.038 ns at SS | sign-off |
 | engine hold slack | 0 | -0.050 ns (SS), -0.065 ns (TT), -0.072 ns (FF) on u_unit_queue scan hops | +0.009 ns at FF, passes at SS, TT and FF | sign-off |
-| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | passes, setup +16.0 ps at SS, hold +7.7 ps at FF | own flat check |
-| flat clock insertion from core_clk | 595 ps | 455.9 ps | 484.1 ps | own flat clock check |
-| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | 128.7 ps at SS, 104.3 ps at TT, 92.7 ps at FF | own flat clock check |
-| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | 1 pin over at SS, TT and FF, a split leaf buffer's input at 77.5 ps at SS; every SRAM and lane clock pin passes | own flat clock check |
-| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | 47 segments below M6 over 2 um, worst 11.22 um on M4 | own wire check |
+| flat timing, lanes linked | 0 | setup -116.6 ps at SS in the lanes' loop, hold -71.7 ps at FF on the same hops | passes at SS, TT and FF in func and shift, setup +15.3 ps at SS, hold +8.2 ps at FF | own flat check |
+| flat clock insertion from core_clk | 595 ps | 455.9 ps | 475.0 ps | own flat clock check |
+| flat clock skew | 100 ps | 129.1 ps at SS, 107.2 ps at TT, 99.9 ps at FF | 65.8 ps at SS, 57.6 ps at TT, 53.9 ps at FF | own flat clock check |
+| clock slew at every top clock pin | 60 ps | 34 pins over at SS (31 register pins and 3 tree buffer inputs), worst 110.7 ps in u_unit_queue | none over at SS, TT or FF, worst 53.5 ps at SS | own flat clock check |
+| top trunks on M6 and M7 | pin access only below | 23 segments below M6 over 2 um, worst 6.92 um on M4 | 40 segments below M6 over 2 um, worst 15.29 um on M5 (open, best 22 on engine-e8) | own wire check |
 | engine data slew | 90 ps | 68 pins over at SS, worst 110.7 ps (clock pins of the same leaf) | none over at SS, TT or FF | sign-off |
-| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | 0.87 % | sign-off |
+| IR drop at the top | 1.5 % | 0.87 % on VDD, 0.78 % on VSS | 0.99 % on VDD, 0.78 % on VSS | sign-off |
 | top routing and DRC deck | clean | 2 M7 spacing faults beside core_clk; deck passes | no router violation; LVS and deck pass | sign-off |
-| engine power | | 181.6 mW | 182.0 mW | sign-off |
-| engine sign-off | SIGNOFF PASS | FAIL (record and release) | SIGNOFF PASS, 29 checks (engine-e7) | runs/release-1.0.rst, runs/route-7.rst |
-| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | passes, 41,619 flops in 2,619 shift cycles, with the functional phase (engine-e7) | own scan check |
+| engine power | | 181.6 mW | 182.6 mW | sign-off |
+| engine sign-off | SIGNOFF PASS | FAIL (record and release) | SIGNOFF PASS, 29 checks | runs/release-1.0.rst, runs/route-13.rst |
+| scan shift, all 20 chains | every chain | passes, 41,635 flops in 2,620 shift cycles, with the functional phase at both levels | passes, 41,619 flops in 2,619 shift cycles, with the functional phase at both levels | own scan check |
 | scan-port netlist check | pass | passes at both levels | passes | own check |
-| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | lane 23.9 %, top 16.7 %, engine 23.2 % | own check |
+| SLVT share | 35 % | lane 22.4 %, top 16.2 %, engine 21.9 % | lane 23.9 %, top 17.6 %, engine 23.3 % | own check |
 | channels | 8.016 and 18.1 um | 8.016 and 18.108 um | 8.016 and 18.108 um | own channel check |
 | lane utilization, cells over core less SRAMs | 55 % | 54.7 % | 54.0 % | own check |
 | four-state simulation | pass | passes | passes | own check |
 
-The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk.
+The floorplan is an L in a bounding box of 668.6 by 334.3 um, with the notch of 334.3 by 167.1 um at the northeast for the entropy coder's macro, and four lanes of 161.1 by 149.0 um each in one row along the south leg, with lane channels of 8.016 um and a top channel of 18.1 um. The 12 um limit on plain channels applies to the lane channels. The top channel is a placement region of the top that holds the lane pipeline registers and the clock trunk. On engine-r13 it holds 12,098 of the top's cells, fill, tap and decap cells not counted: 4,097 of `u_lane_pipe`, 2,076 of `u_level_fifo`, 1,859 of `u_compare`, 676 of `u_level_buffer`, 7 of other units and 3,383 clock, repair and port buffers outside any unit (the report of `make own-channels`, run again on engine-r13's final database with the count added to its script after the build).
 
 Clock wire by layer on release 1.0, from the clock wire report of the hand-off (um):
 
@@ -162,11 +164,12 @@ Closed on lane-r6 and engine-r6, the clean build of 8394032: the lane's setup (+
 
 Closed on engine-e7: the top's router violations at the inner corner (0 after the detailed route) and the slew at the SRAM clock pins (the leaf buffers stand at the pins). With them the top's sign-off read SIGNOFF PASS, and its routing, LVS and slew rows are gone from signoff/pending.
 
-Open (each with its figure in signoff/pending):
+Closed on lane-r13 and engine-r13, the clean build of 97dba28: SIGNOFF PASS at both levels from one clean checkout, with every own check passing but the top's trunk wire check; with it the top's static drop (0.78 % on VSS), its clock slew (worst pin 53.5 ps) and its flat skew (65.8 ps at SS) are closed on a clean build.
 
-- No clean build of one commit has yet given SIGNOFF PASS at both levels with every own check passing. On engine-r12 (runs/route-12.rst), the top rebuilt from its floorplan at f506383 on the lane of the clean build of a579cf9, both levels read SIGNOFF PASS and every own check passed except the top's trunk wire check; a clean build of these commits has not run.
+Open (each with its figure in signoff/pending where sign-off judges it):
+
 - The stages before the route read the SDC ahead of their estimated wires, so their port budgets reference a register chosen on timing without wires; the ECO, which repairs hold last, now reads the extracted wires first. The lane's SDC takes its reference the same way.
-- Short trunk segments below M6 at the top: 40 on engine-r12 (worst 15.29 um on M5 in the register tap net core_clk_registers_0_0_0_1_net) and on engine-r11 (worst 20.25 um on M5 in the tree builder's root net of one register group, beside the level SRAMs), 38 on engine-r10, 36 on engine-r9 and 22 on engine-e8, the best. The trunk guides two gcells wider on the clock layers, the third attempt at this class, closed it in the lane (none over 2 um on lane-r10 and lane-r11) and not at the top; the class stays open at the top with its best figure. Read one by one on engine-r10: 4 segments of the scripted trunk's gate branch ran on M3 along the notch's west edge (gone on engine-r11 with the notch bands), 2 were mid-net M4 segments of tree-builder nets, and 32 of 2.0 to 3.74 um lay within 2.5 um of a buffer pin, where the route climbs to M6 over a jog on M4 or M5, just past the 2 um pin-access allowance.
-- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top on engine-e7, 79 minutes on engine-r10, 48 minutes at 12 threads on engine-r11, 48.5 minutes for 338 nets on engine-r12). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
+- Short trunk segments below M6 at the top: 40 on engine-r13 and engine-r12 (worst 15.29 um on M5 in the register tap net core_clk_registers_0_0_0_1_net) and on engine-r11 (worst 20.25 um on M5 in the tree builder's root net of one register group, beside the level SRAMs), 38 on engine-r10, 36 on engine-r9 and 22 on engine-e8, the best. The trunk guides two gcells wider on the clock layers, the third attempt at this class, closed it in the lane (none over 2 um on lane-r10 and lane-r11) and not at the top; the class stays open at the top with its best figure. Read one by one on engine-r10: 4 segments of the scripted trunk's gate branch ran on M3 along the notch's west edge (gone on engine-r11 with the notch bands), 2 were mid-net M4 segments of tree-builder nets, and 32 of 2.0 to 3.74 um lay within 2.5 um of a buffer pin, where the route climbs to M6 over a jog on M4 or M5, just past the 2 um pin-access allowance.
+- The ECO stage's route passes over the whole die even for a few nets (53 minutes at the top on engine-e7, 79 minutes on engine-r10, 48 minutes at 12 threads on engine-r11, 48.5 minutes for 338 nets on engine-r12 and again on engine-r13). On a copy of engine-r6, with the nets of its 79 violations routed again, it still held 378 violations after three passes and was stopped (runs/route-7.rst).
 - The top's units are not placed in compact regions: this OpenROAD offers no placement region command, and voltage-domain regions made global placement diverge (GPL-0304); fences built directly as database regions have not been tried.
 - The lane is sized at 56.6 % since the carry-save compare, to hold the outline that the engine's floorplan takes; the placed lane measures 54.0 % by the specification's measure.
