@@ -3,7 +3,7 @@ Clean build of 97dba28: lane-r13, engine-r13
 
 lane-r13 and engine-r13 are one build from a clean clone of 97dba28 into an empty build folder. It started at 00:24 UTC with ``make -k -j2 lane-final lane-abstract THREADS=8``; when the lane's views were written (01:49), ``make -k -j2 signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same clone ran the lane's sign-off, the top's stages, the top's sign-off, the own checks and the four-state simulation. No file of the clone changed during the build.
 
-The build repeats the runs before it exactly. Every lane database from synthesis to the final one, and the lane's abstract and timing views, have the same checksums as lane-r11's (the clean build of a579cf9, route-11.rst); only the streamed layout differs, in its header. Every top database from synthesis to the final one has the same checksum as engine-r12's (route-12.rst), which ran the same stages at the same thread count on lane-r11 with the top's synthesis copied from that build. The figures below therefore equal those of lane-r11 and engine-r12, and this build is the first to give them from one clean checkout.
+The build repeats the runs before it exactly. Every lane database from synthesis to the final one, and the lane's abstract and timing views, have the same checksums as lane-r11's (the clean build of a579cf9, route-11.rst); only the streamed layout differs, in the time stamps of its library and structure records alone (237 records, read record by record). Every top database from synthesis to the final one has the same checksum as engine-r12's (route-12.rst), which ran the same stages at the same thread count on lane-r11 with the top's synthesis copied from that build. The figures below therefore equal those of lane-r11 and engine-r12, and this build is the first to give them from one clean checkout.
 
 lane-r13
 --------
