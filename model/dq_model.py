@@ -464,7 +464,7 @@ def run_lane(coefficients, config, rates, candidate_levels=DEFAULT_CANDIDATE_LEV
             context_coded = path.budget >= 4
             if context_coded:
                 sig = sig_base + sig_set * max(0, p - 1) + min((sum1 + 1) >> 1, 3) + significance_offset
-                g = min(sum1 - nsig, 4) + flag_offset
+                g = 1 + min(sum1 - nsig, 4) + flag_offset
                 rice = RICE[min(max(sumall - 20, 0), 31)]
             else:
                 rice = RICE[min(sumall, 31)]
@@ -512,8 +512,7 @@ def run_lane(coefficients, config, rates, candidate_levels=DEFAULT_CANDIDATE_LEV
                     level = front.levels[0][j]
                     if level & 1 != parity:
                         continue
-                    rate = last_cost + level_flags_rate(level, rates, gt1_base + flag_offset,
-                                                        par_base + flag_offset, gt3_base + flag_offset, 0)
+                    rate = last_cost + level_flags_rate(level, rates, gt1_base, par_base, gt3_base, 0)
                     total = saturate(zero_cost, front.distortion[0][j] + rate)
                     if best is None or total < best.cost:
                         best = Candidate(SOURCE_START, -1, j, level, total, rate, rate, level_bins(level) - 1, False)

@@ -175,6 +175,9 @@ module dq_lane_rate #(
   logic [1:0][4:0][7:0]      par_read;
   logic [1:0][4:0][7:0]      gt3_read;
   logic [1:0][1:0][7:0]      flag_read;
+  logic [1:0][7:0]           gt1_last_read;
+  logic [1:0][7:0]           par_last_read;
+  logic [1:0][7:0]           gt3_last_read;
 
   always_comb begin
     sig_read = '0;
@@ -182,6 +185,12 @@ module dq_lane_rate #(
     par_read = '0;
     gt3_read = '0;
     flag_read = '0;
+    // the last position's level flags read context 0 of the component's group
+    for (int b = 0; b < 2; b++) begin
+      gt1_last_read[b] = chroma3 ? cost_table[GT1_C][8 * b +: 8] : cost_table[GT1_L][8 * b +: 8];
+      par_last_read[b] = chroma3 ? cost_table[PAR_C][8 * b +: 8] : cost_table[PAR_L][8 * b +: 8];
+      gt3_last_read[b] = chroma3 ? cost_table[GT3_C][8 * b +: 8] : cost_table[GT3_L][8 * b +: 8];
+    end
     for (int set = 0; set < 3; set++) begin
       for (int si = 0; si < 4; si++) begin
         for (int b = 0; b < 2; b++) begin
@@ -203,35 +212,36 @@ module dq_lane_rate #(
         end
       end
     end
+    // elsewhere context 1 + gi plus the diagonal offset
     for (int gi = 0; gi < 5; gi++) begin
       for (int b = 0; b < 2; b++) begin
         if (!chroma3) begin
           if (diagonal3[0]) begin
-            gt1_read[b][gi] = cost_table[GT1_L + gi + 15][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_L + gi + 15][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_L + gi + 15][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_L + gi + 16][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_L + gi + 16][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_L + gi + 16][8 * b +: 8];
           end else if (diagonal3[2]) begin
-            gt1_read[b][gi] = cost_table[GT1_L + gi + 10][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_L + gi + 10][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_L + gi + 10][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_L + gi + 11][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_L + gi + 11][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_L + gi + 11][8 * b +: 8];
           end else if (diagonal3[4]) begin
-            gt1_read[b][gi] = cost_table[GT1_L + gi + 5][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_L + gi + 5][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_L + gi + 5][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_L + gi + 6][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_L + gi + 6][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_L + gi + 6][8 * b +: 8];
           end else begin
-            gt1_read[b][gi] = cost_table[GT1_L + gi][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_L + gi][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_L + gi][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_L + gi + 1][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_L + gi + 1][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_L + gi + 1][8 * b +: 8];
           end
         end else begin
           if (diagonal3[0]) begin
-            gt1_read[b][gi] = cost_table[GT1_C + gi + 5][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_C + gi + 5][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_C + gi + 5][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_C + gi + 6][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_C + gi + 6][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_C + gi + 6][8 * b +: 8];
           end else begin
-            gt1_read[b][gi] = cost_table[GT1_C + gi][8 * b +: 8];
-            par_read[b][gi] = cost_table[PAR_C + gi][8 * b +: 8];
-            gt3_read[b][gi] = cost_table[GT3_C + gi][8 * b +: 8];
+            gt1_read[b][gi] = cost_table[GT1_C + gi + 1][8 * b +: 8];
+            par_read[b][gi] = cost_table[PAR_C + gi + 1][8 * b +: 8];
+            gt3_read[b][gi] = cost_table[GT3_C + gi + 1][8 * b +: 8];
           end
         end
       end
@@ -244,6 +254,7 @@ module dq_lane_rate #(
   end
 
   logic [1:0][NONZERO-1:0][4:0][9:0] flag_sum4;
+  logic [NONZERO-1:0][9:0]           flag_last4;
   logic [1:0][NONZERO-1:0][3:0][8:0] remainder4;
   logic [1:0][NONZERO-1:0][3:0][8:0] bypass4;
   logic [1:0][NONZERO-1:0][3:0]      stored4;
@@ -269,6 +280,14 @@ module dq_lane_rate #(
           remainder4[q][z][r] <= (level3[q][z] >= 14'd4)
                                ? {rice_length((level3[q][z] - 14'd4) >> 1, r), 4'd0} : 9'd0;
           bypass4[q][z][r] <= {rice_length(level3[q][z], r), 4'd0};
+        end
+        if (q == 0) begin
+          if (level3[0][z] == 14'd1) begin
+            flag_last4[z] <= {2'd0, gt1_last_read[0]};
+          end else begin
+            flag_last4[z] <= {2'd0, gt1_last_read[1]} + {2'd0, par_last_read[level3[0][z][0]]}
+                           + {2'd0, gt3_last_read[(level3[0][z] >= 14'd4) ? 1 : 0]};
+          end
         end
         stored4[q][z] <= (level3[q][z] > 14'd15) ? {3'b111, level3[q][z][0]} : level3[q][z][3:0];
         sum1_4[q][z] <= (level3[q][z] < 14'd4) ? level3[q][z][2:0] : {2'b10, level3[q][z][0]};
@@ -299,7 +318,7 @@ module dq_lane_rate #(
       end
     end
     for (int z = 0; z < NONZERO; z++) begin
-      start_cost5[z] <= {2'd0, distortion4[0][z]} + {6'd0, flag_sum4[0][z][0]}
+      start_cost5[z] <= {2'd0, distortion4[0][z]} + {6'd0, flag_last4[z]}
                       + {7'd0, remainder4[0][z][0]} + {3'd0, last_cost4};
       start_budget5[z] <= budget - (over1_4[0][z] ? 11'd3 : 11'd1);
     end
