@@ -46,7 +46,6 @@ module dq_level_buffer (
   logic        conflict;
   logic        issue;
   logic        issue_end;
-  logic        drop;
 
   logic        pending;
   logic        pending_start;
@@ -117,8 +116,9 @@ module dq_level_buffer (
   assign conflict = write_valid && (write_addr[8] == read_addr[8]) && !unit_empty;
   assign issue = active && !fifo_hold && !conflict && (fifo_free > {4'd0, pending});
   assign issue_end = unit_empty || (read_word == 8'd0);
-  assign drop = active && fifo_hold;
-  assign read_advance = (issue && issue_end) || drop;
+  // A unit's level words and queue entry are freed when its last beat goes
+  // into the level FIFO, which keeps it whole through an entropy reset.
+  assign read_advance = issue && issue_end;
   assign level_release = read_advance;
   assign level_release_size = unit_size;
 

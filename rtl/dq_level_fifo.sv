@@ -26,11 +26,14 @@ module dq_level_fifo #(
   logic [ADDR:0] write_gray;
   logic [ADDR:0] read_bin;
   logic [ADDR:0] read_gray;
-  logic [ADDR:0] read_gray_core;
+  logic [ADDR:0] done_bin;
+  logic [ADDR:0] done_gray;
+  logic [ADDR:0] done_gray_core;
   logic [ADDR:0] write_gray_ent;
-  logic [ADDR:0] read_bin_core;
+  logic [ADDR:0] done_bin_core;
   logic [ADDR:0] write_bin_next;
   logic [ADDR:0] read_bin_next;
+  logic [ADDR:0] done_bin_next;
   logic [ADDR:0] used;
 
   logic [71:0] storage [DEPTH];
@@ -40,6 +43,12 @@ module dq_level_fifo #(
   logic empty;
   logic load;
   logic pop;
+  logic skip;
+  logic held;
+  logic present;
+  logic discard;
+  logic accept;
+  logic offer_stored;
   logic in_unit;
   logic in_unit_now;
   logic abort_pending;
@@ -78,48 +87,74 @@ module dq_level_fifo #(
     assign storage[e] = data;
   end
 
-  for (genvar b = 0; b <= ADDR; b++) begin : g_read_sync
+  // An entry is freed when the entropy side has accepted its beat or skipped it,
+  // so that an entropy reset can offer again a beat that was on offer.
+  for (genvar b = 0; b <= ADDR; b++) begin : g_done_sync
     dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_sync (
       .clk  (core_clk),
       .reset(core_clear),
-      .d    (read_gray[b]),
-      .q    (read_gray_core[b])
+      .d    (done_gray[b]),
+      .q    (done_gray_core[b])
     );
   end
 
   always_comb begin
-    read_bin_core[ADDR] = read_gray_core[ADDR];
+    done_bin_core[ADDR] = done_gray_core[ADDR];
     for (int b = ADDR - 1; b >= 0; b--) begin
-      read_bin_core[b] = read_bin_core[b+1] ^ read_gray_core[b];
+      done_bin_core[b] = done_bin_core[b+1] ^ done_gray_core[b];
     end
   end
 
-  assign used = write_bin - read_bin_core;
+  assign used = write_bin - done_bin_core;
   assign free = 5'(DEPTH) - 5'(used);
 
   // read side
+  // The pointers have no entropy reset: an entropy reset alone keeps the
+  // entries, and only the clearing handshake after a core reset empties them.
   for (genvar b = 0; b <= ADDR; b++) begin : g_write_sync
     dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_sync (
       .clk  (ent_clk),
-      .reset(ent_hold),
+      .reset(ent_clear),
       .d    (write_gray[b]),
       .q    (write_gray_ent[b])
     );
   end
 
+  assign read_gray = read_bin ^ (read_bin >> 1);
   assign empty = (read_gray == write_gray_ent);
-  assign load = !ent_hold && (!lvl_valid || lvl_ready);
+  assign accept = lvl_valid && lvl_ready && offer_stored;
   assign abort = abort_pending && in_unit_now;
+
+  // After an entropy reset the rest of a partly delivered unit is skipped: its
+  // beats are those ahead of the next start beat. Each beat is first held in
+  // the stream register with lvl_valid low, and is offered if it is a start beat.
+  assign present = !ent_hold && held && lvl_data[64];
+  assign discard = !ent_hold && held && !lvl_data[64];
+  assign load = !ent_hold && !present && ((!lvl_valid && !held) || (lvl_valid && lvl_ready) || discard);
   assign pop = load && !abort && !empty;
   assign read_bin_next = read_bin + 1'b1;
+  assign done_bin_next = done_bin + 1'b1;
 
   always_ff @(posedge ent_clk) begin
     if (ent_clear) begin
       read_bin <= '0;
-      read_gray <= '0;
-    end else if (pop) begin
-      read_bin <= read_bin_next;
-      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+      done_bin <= '0;
+      done_gray <= '0;
+    end else if (ent_rst) begin
+      // a beat on offer and not accepted is offered again
+      read_bin <= accept ? done_bin_next : done_bin;
+      if (accept) begin
+        done_bin <= done_bin_next;
+        done_gray <= done_bin_next ^ (done_bin_next >> 1);
+      end
+    end else begin
+      if (pop) begin
+        read_bin <= read_bin_next;
+      end
+      if (accept || discard) begin
+        done_bin <= done_bin_next;
+        done_gray <= done_bin_next ^ (done_bin_next >> 1);
+      end
     end
   end
 
@@ -132,13 +167,41 @@ module dq_level_fifo #(
       if (lvl_ready) begin
         lvl_valid <= 1'b0;
       end
+    end else if (present) begin
+      lvl_valid <= 1'b1;
     end else if (load) begin
-      lvl_valid <= abort || !empty;
+      lvl_valid <= abort || (!empty && !skip);
       if (abort) begin
         lvl_data <= ABORT_BEAT;
       end else if (!empty) begin
         lvl_data <= storage[read_bin[ADDR-1:0]];
       end
+    end
+  end
+
+  // the stream register holds an entry of the FIFO, not the abort beat; a
+  // clear empties the FIFO under a beat on offer
+  always_ff @(posedge ent_clk) begin
+    if (ent_rst || ent_clear) begin
+      offer_stored <= 1'b0;
+      held <= 1'b0;
+    end else if (load) begin
+      offer_stored <= pop;
+      held <= pop && skip;
+    end else if (present) begin
+      held <= 1'b0;
+    end else if (ent_hold && lvl_ready) begin
+      offer_stored <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ent_clk) begin
+    if (ent_clear) begin
+      skip <= 1'b0;
+    end else if (ent_rst) begin
+      skip <= 1'b1;
+    end else if (present) begin
+      skip <= 1'b0;
     end
   end
 

@@ -26,6 +26,8 @@ module dq_reset (
 
   logic fifo_request;
   logic fifo_request_ent;
+  logic fifo_clear;
+  logic fifo_clear_ent;
   logic ent_request;
   logic ent_request_core;
   logic ent_ack;
@@ -52,6 +54,13 @@ module dq_reset (
     .reset(ent_rst),
     .d    (fifo_request),
     .q    (fifo_request_ent)
+  );
+
+  dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_clear_sync (
+    .clk  (ent_clk),
+    .reset(ent_rst),
+    .d    (fifo_clear),
+    .q    (fifo_clear_ent)
   );
 
   dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_ent_request_sync (
@@ -117,8 +126,22 @@ module dq_reset (
     end
   end
 
-  assign core_fifo_hold = core_rst || (state != IDLE);
-  assign core_fifo_clear = (state == CLEAR);
+  // A handshake after a core reset empties the FIFO. One that an entropy reset
+  // alone starts keeps the FIFO's entries and does not stop the core side. The
+  // clear flag is set in the core reset and falls only when the sequencer is
+  // back in IDLE, after the request and the acknowledge have fallen, so on the
+  // entropy side it is steady over the whole time that the request is high
+  // but its first cycle.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fifo_clear <= 1'b1;
+    end else if (state == SETTLE && !ent_request_core) begin
+      fifo_clear <= 1'b0;
+    end
+  end
+
+  assign core_fifo_hold = core_rst || (fifo_clear && state != IDLE);
+  assign core_fifo_clear = fifo_clear && (state == CLEAR);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -146,6 +169,6 @@ module dq_reset (
   end
 
   assign ent_fifo_hold = ent_rst || ent_request || fifo_request_ent;
-  assign ent_fifo_clear = fifo_request_ent;
+  assign ent_fifo_clear = fifo_request_ent && fifo_clear_ent;
 
 endmodule

@@ -14,6 +14,12 @@ reason = "the core sequencer's registered clear request to the entropy side"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset.fifo_clear_reg"]
+stages = 3
+reason = "the core sequencer's flag that the handshake follows a core reset and empties the FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reset.ent_request_reg", "u_reset.ent_ack_reg"]
 stages = 3
 reason = "the entropy side's reset request and clear acknowledge to the core sequencer"
@@ -25,15 +31,15 @@ reason = "the entropy side's reset request and clear acknowledge to the core seq
 scheme = "synchroniser"
 from = ["u_level_fifo.write_gray[*]_reg", "u_level_fifo.write_bin[3]_reg"]
 stages = 3
-gated_by = ["u_reset.ent_request_reg", "u_reset.u_request_sync.q_reg"]
-reason = "Gray write pointer into the entropy domain, held clear while the entropy side is in reset or clearing"
+gated_by = ["u_reset.u_request_sync.q_reg", "u_reset.u_clear_sync.q_reg"]
+reason = "Gray write pointer into the entropy domain, held clear while the entropy side clears after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_level_fifo.read_gray[*]_reg", "u_level_fifo.read_bin[3]_reg"]
+from = ["u_level_fifo.done_gray[*]_reg", "u_level_fifo.done_bin[3]_reg"]
 stages = 3
-gated_by = ["u_reset.state[*]_reg"]
-reason = "Gray read pointer into the core domain, cleared in the CLEAR state of the core sequencer"
+gated_by = ["u_reset.state[*]_reg", "u_reset.fifo_clear_reg"]
+reason = "Gray pointer of accepted entries into the core domain, cleared in the CLEAR state of the core sequencer after a core reset"
 
 # level fifo entries
 [[crossing]]
