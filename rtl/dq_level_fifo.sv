@@ -109,8 +109,9 @@ module dq_level_fifo #(
   assign free = 5'(DEPTH) - 5'(used);
 
   // read side
-  // The pointers have no entropy reset: an entropy reset alone keeps the
-  // entries, and only the clearing handshake after a core reset empties them.
+  // An entropy reset alone keeps the entries and takes the read pointer back to
+  // the first beat not accepted. Only the clearing handshake after a core reset
+  // empties the FIFO.
   for (genvar b = 0; b <= ADDR; b++) begin : g_write_sync
     dq_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_sync (
       .clk  (ent_clk),
