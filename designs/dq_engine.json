@@ -67,11 +67,11 @@
       "+test=masks",
       "+test=review",
       "+test=backpressure +seed=1",
-      "+test=slots",
+      "+test=slots,last_flags_offset,last_flags_zero",
       "+test=extremes",
       "+test=small_levels",
       "+test=reset_core +seed=1",
-      "+test=reset_ent +seed=2",
+      "+test=reset_ent,entropy_offered,entropy_partial +seed=2",
       "+test=reset_both +seed=3"
     ],
     "timescale": "1ns/1ps"

@@ -28,6 +28,12 @@ module dq_engine_tb;
   // cycles for the FIFO handshake
   localparam int SKIP_MARGIN_CYCLES = 16;
 
+  // waits of the tests that check the level stream beat by beat
+  localparam int OFFER_WAIT_CYCLES = 200;
+  localparam int RESULT_WAIT_CYCLES = 2000;
+  localparam int QUIET_AFTER_CYCLES = 100;
+  localparam int MISS_PRINT_LIMIT = 12;
+
   class Random;
     int unsigned state;
 
@@ -177,6 +183,20 @@ module dq_engine_tb;
   bit level_held = 0;
   logic [71:0] level_held_data;
   int abort_beats = 0;
+
+  // beat-by-beat level checker and scripted lvl_ready
+  bit scripted = 0;
+  int ready_credit = -1;
+  Stream strict_stream;
+  int strict_unit = 0;
+  int strict_beat = 0;
+  int strict_dropped[$];
+  int strict_lost[$];
+  int strict_extra = 0;
+  logic [39:0] decisions_seen[$];
+  int misses = 0;
+  int test_misses = 0;
+  string missed_tests[$];
 
   task automatic fail(string message);
     $display("BENCH FAIL: %s (%s, core cycle %0d, %0.3f ns)", message, test_name, core_cycle, $realtime);
@@ -371,6 +391,23 @@ module dq_engine_tb;
     end
   endtask
 
+  task automatic scripted_decision();
+    Stream stream = strict_stream;
+    int unit = decisions_seen.size();
+    int latency;
+
+    last_progress = core_cycle;
+    decisions_seen.push_back(dec_data);
+    if (stream == null) begin
+      miss($sformatf("decision %h between tests", dec_data));
+    end else if (unit < stream.units()) begin
+      latency = core_cycle - stream.accept_cycle[stream.last_line[unit]];
+      if (stream.accept_cycle[stream.last_line[unit]] < 0) miss($sformatf("decision %0d came before its last beat", unit));
+      else if (latency > LATENCY_LIMIT) miss($sformatf("decision %0d took %0d cycles", unit, latency));
+      else if (latency > latency_max) latency_max = latency;
+    end
+  endtask
+
   task automatic core_sample(output bit accepted);
     bit closed;
 
@@ -388,7 +425,13 @@ module dq_engine_tb;
     end
 
     // outputs from before the first reset has reached the registers are power-up values
-    if (dec_valid && (core_started || core_reset_edges > SYNC_EDGES)) check_decision();
+    if (dec_valid && (core_started || core_reset_edges > SYNC_EDGES)) begin
+      if (scripted) begin
+        scripted_decision();
+      end else begin
+        check_decision();
+      end
+    end
     watch_latency();
 
     if (core_cycle - last_progress > STALL_LIMIT) fail($sformatf("watchdog: nothing moved for %0d core cycles", STALL_LIMIT));
@@ -550,7 +593,14 @@ module dq_engine_tb;
     end
     level_held = lvl_valid && !lvl_ready;
     level_held_data = lvl_data;
-    if (lvl_valid && lvl_ready && (ent_started || ent_reset_edges > SYNC_EDGES)) level_beat(lvl_data);
+    if (lvl_valid && lvl_ready && (ent_started || ent_reset_edges > SYNC_EDGES)) begin
+      if (scripted) begin
+        if (ready_credit > 0) ready_credit--;
+        strict_level_beat(lvl_data);
+      end else begin
+        level_beat(lvl_data);
+      end
+    end
   endtask
 
   task automatic ent_drive();
@@ -576,7 +626,8 @@ module dq_engine_tb;
         if (skip_allowed) skip_deadline = $realtime + SKIP_MARGIN_CYCLES * core_period;
       end
     end
-    lvl_ready = (ent_in_reset || ent_quiet > 0) ? 1'b1 : ent_random.percent(ready_percent);
+    if (scripted) lvl_ready = !ent_in_reset && ready_credit != 0;
+    else lvl_ready = (ent_in_reset || ent_quiet > 0) ? 1'b1 : ent_random.percent(ready_percent);
   endtask
 
   always begin
@@ -585,6 +636,184 @@ module dq_engine_tb;
     #(DRIVE_DELAY);
     ent_drive();
   end
+
+  // beat-by-beat level checker
+
+  task automatic miss(string message);
+    misses++;
+    test_misses++;
+    if (misses <= MISS_PRINT_LIMIT) $display("MISS %s: %s (core cycle %0d)", test_name, message, core_cycle);
+  endtask
+
+  function automatic string unit_name(Stream stream, int unit);
+    return $sformatf("level unit %0d (tag %0d)", unit, stream.tag[unit]);
+  endfunction
+
+  // which beats of the test a level beat equals, so that a lost or repeated beat is named
+  function automatic string describe_beat(Stream stream, logic [71:0] beat);
+    string found = "";
+    foreach (stream.level_first[unit]) begin
+      for (int i = 0; i < stream.level_length[unit]; i++) begin
+        if (stream.levels[stream.level_first[unit] + i] === beat) begin
+          found = {found, (found == "") ? "" : ", ", $sformatf("beat %0d of %s", i, unit_name(stream, unit))};
+          if (unit inside {strict_dropped}) found = {found, ", which the entropy reset dropped"};
+          else if (unit < strict_unit || (unit == strict_unit && i < strict_beat)) found = {found, ", already delivered"};
+        end
+      end
+    end
+    return (found == "") ? "no beat of this test" : found;
+  endfunction
+
+  task automatic strict_level_beat(logic [71:0] beat);
+    Stream stream = strict_stream;
+    logic [71:0] expected;
+    last_progress = core_cycle;
+
+    if (stream == null) begin
+      miss($sformatf("level beat %h between tests", beat));
+      return;
+    end
+    if (strict_unit >= stream.units()) begin
+      strict_extra++;
+      miss($sformatf("level beat %h after the last level unit, %s", beat, describe_beat(stream, beat)));
+      return;
+    end
+
+    expected = stream.levels[stream.level_first[strict_unit] + strict_beat];
+    if (beat === expected) begin
+      strict_beat++;
+      if (strict_beat == stream.level_length[strict_unit]) begin
+        strict_unit++;
+        strict_beat = 0;
+      end
+      return;
+    end
+
+    miss($sformatf("expected beat %0d of %s, %h, got %h, %s", strict_beat, unit_name(stream, strict_unit), expected,
+                   beat, describe_beat(stream, beat)));
+
+    // pick up again at a later unit's start beat and count the units passed over as lost
+    if (beat[64]) begin
+      for (int unit = strict_unit + 1; unit < stream.units(); unit++) begin
+        if (stream.levels[stream.level_first[unit]] === beat) begin
+          for (int lost = strict_unit; lost < unit; lost++) strict_lost.push_back(lost);
+          strict_unit = unit;
+          strict_beat = 1;
+          if (strict_beat == stream.level_length[unit]) begin
+            strict_unit++;
+            strict_beat = 0;
+          end
+          break;
+        end
+      end
+    end
+  endtask
+
+  // an entropy reset drops the level unit whose start beat was accepted without its end beat
+  task automatic strict_entropy_reset();
+    if (strict_beat > 0) begin
+      $display("%s: %s was open at the entropy reset, %0d of %0d beats accepted", test_name,
+               unit_name(strict_stream, strict_unit), strict_beat, strict_stream.level_length[strict_unit]);
+      strict_dropped.push_back(strict_unit);
+      strict_unit++;
+      strict_beat = 0;
+    end
+  endtask
+
+  task automatic begin_scripted(string name, output Stream stream, input int credit);
+    load_stream(name, stream);
+    stream.clear_marks();
+    scripted = 1;
+    ready_credit = credit;
+    strict_stream = stream;
+    strict_unit = 0;
+    strict_beat = 0;
+    strict_dropped.delete();
+    strict_lost.delete();
+    strict_extra = 0;
+    decisions_seen.delete();
+    decision_stream = null;
+    level_stream = null;
+    level_next = null;
+    latency_watch = 0;
+    send_stream = stream;
+    send_index = 0;
+  endtask
+
+  function automatic bit waited_out(int start, int limit);
+    return core_cycle - start > limit;
+  endfunction
+
+  task automatic wait_decisions(Stream stream);
+    int start = core_cycle;
+    while (decisions_seen.size() < stream.units() && !waited_out(start, RESULT_WAIT_CYCLES)) core_step();
+    if (decisions_seen.size() < stream.units()) begin
+      miss($sformatf("%0d of %0d decisions came within %0d cycles", decisions_seen.size(), stream.units(),
+                     RESULT_WAIT_CYCLES));
+    end
+  endtask
+
+  task automatic check_decisions(Stream stream);
+    foreach (decisions_seen[i]) begin
+      if (i >= stream.units()) begin
+        miss($sformatf("decision %h after the last unit", decisions_seen[i]));
+      end else if (decisions_seen[i] !== stream.decisions[i]) begin
+        miss($sformatf("decision %0d (tag %0d): got %h, expected %h", i, stream.tag[i], decisions_seen[i],
+                       stream.decisions[i]));
+      end
+    end
+  endtask
+
+  // every level unit but the dropped ones must come, and nothing after them
+  task automatic finish_levels(Stream stream, int dropped[$]);
+    int start = core_cycle;
+    int delivered;
+    while (strict_unit < stream.units() && !waited_out(start, RESULT_WAIT_CYCLES)) core_step();
+    repeat (QUIET_AFTER_CYCLES) core_step();
+
+    if (strict_unit < stream.units()) begin
+      miss($sformatf("%s never came%s", unit_name(stream, strict_unit),
+                     (strict_beat > 0) ? $sformatf(" whole, %0d of %0d beats", strict_beat,
+                                                   stream.level_length[strict_unit]) : ""));
+    end
+    foreach (strict_lost[i]) miss($sformatf("%s was lost", unit_name(stream, strict_lost[i])));
+    if (!same_units(strict_dropped, dropped)) begin
+      string seen = "";
+      string planned = "";
+      foreach (strict_dropped[i]) seen = {seen, $sformatf(" %0d", strict_dropped[i])};
+      foreach (dropped[i]) planned = {planned, $sformatf(" %0d", dropped[i])};
+      miss($sformatf("units open at the entropy reset:%s, expected:%s", (seen == "") ? " none" : seen,
+                     (planned == "") ? " none" : planned));
+    end
+    delivered = strict_unit - strict_dropped.size() - strict_lost.size();
+    $display("%s: %0d of %0d level units delivered whole, %0d dropped, %0d lost, %0d extra beats", test_name,
+             delivered, stream.units(), strict_dropped.size(), strict_lost.size(), strict_extra);
+  endtask
+
+  task automatic reset_between_tests();
+    scripted = 1;
+    ready_credit = 0;
+    strict_stream = null;
+    send_stream = null;
+    core_reset_request = 1;
+    ent_reset_request = 1;
+    wait_out_of_reset();
+  endtask
+
+  task automatic entropy_reset_now(Stream stream);
+    strict_entropy_reset();
+    ready_credit = -1;
+    ent_reset_request = 1;
+    wait_out_of_reset();
+  endtask
+
+  task automatic wait_offer(Stream stream, int unit, int beat);
+    int start = core_cycle;
+    logic [71:0] expected = stream.levels[stream.level_first[unit] + beat];
+    while (!lvl_valid && !waited_out(start, RESULT_WAIT_CYCLES)) core_step();
+    if (!lvl_valid) miss($sformatf("beat %0d of %s was never offered", beat, unit_name(stream, unit)));
+    else if (lvl_data !== expected) miss($sformatf("offered %h, expected beat %0d of %s", lvl_data, beat, unit_name(stream, unit)));
+  endtask
 
   // run control
 
@@ -802,7 +1031,106 @@ module dq_engine_tb;
     $display("entropy resets that dropped level units: %0d", dropped_resets);
   endtask
 
+  function automatic bit same_units(int first[$], int second[$]);
+    if (first.size() != second.size()) return 0;
+    foreach (first[i]) if (first[i] != second[i]) return 0;
+    return 1;
+  endfunction
+
+  // eight one-beat level units wait behind a beat on offer when the entropy reset comes
+  task automatic run_entropy_offered();
+    Stream stream;
+    int none[$];
+
+    begin_scripted("entropy_offered", stream, 0);
+    wait_decisions(stream);
+    wait_offer(stream, 0, 0);
+    repeat (OFFER_WAIT_CYCLES) core_step();
+    entropy_reset_now(stream);
+    finish_levels(stream, none);
+    check_decisions(stream);
+  endtask
+
+  // unit 0 is partly delivered when the entropy reset comes, and unit 1 lies in the level FIFO
+  // behind it, wholly or in part
+  task automatic run_entropy_partial();
+    string names[2] = '{"entropy_partial_fifo", "entropy_partial_readout"};
+    int accepted[2] = '{1, 3};
+    int first_only[$] = '{0};
+
+    foreach (names[k]) begin
+      Stream stream;
+      int start;
+      if (k > 0) reset_between_tests();
+      begin_scripted(names[k], stream, accepted[k]);
+      wait_decisions(stream);
+      start = core_cycle;
+      while (ready_credit > 0 && !waited_out(start, RESULT_WAIT_CYCLES)) core_step();
+      repeat (OFFER_WAIT_CYCLES) core_step();
+      if (strict_unit != 0 || strict_beat != accepted[k]) begin
+        miss($sformatf("%s: %0d beats of unit 0 accepted before the entropy reset, planned %0d", names[k],
+                       strict_beat, accepted[k]));
+      end
+      $display("%s: entropy reset with %0d of %0d beats of %s accepted", names[k], strict_beat,
+               stream.level_length[0], unit_name(stream, 0));
+      entropy_reset_now(stream);
+      finish_levels(stream, first_only);
+      check_decisions(stream);
+    end
+  endtask
+
+  // the last position's level flags must read context 0 of their groups, so the contexts of the
+  // diagonal offset leave the second cost as it was (offset) or context 0 moves it (zero)
+  task automatic run_last_flags(string name);
+    Stream stream;
+    int none[$];
+    bit equal;
+
+    begin_scripted(name, stream, -1);
+    wait_decisions(stream);
+    finish_levels(stream, none);
+    check_decisions(stream);
+    if (decisions_seen.size() == 2) begin
+      equal = decisions_seen[0][23:0] == decisions_seen[1][23:0];
+      $display("%s: costs %0d and %0d", name, decisions_seen[0][23:0], decisions_seen[1][23:0]);
+      if (name == "last_flags_offset" && !equal) begin
+        miss($sformatf("costs %0d and %0d differ, though only contexts that the last position does not read changed",
+                       decisions_seen[0][23:0], decisions_seen[1][23:0]));
+      end
+      if (name == "last_flags_zero" && equal) begin
+        miss($sformatf("costs are both %0d, though the contexts that the last position reads changed",
+                       decisions_seen[0][23:0]));
+      end
+    end
+  endtask
+
+  task automatic end_scripted();
+    if (scripted) begin
+      if (test_misses > 0) missed_tests.push_back(test_name);
+      $display("%s: %s", test_name, (test_misses > 0) ? $sformatf("%0d checks missed", test_misses) : "every check passed");
+    end
+    test_misses = 0;
+    scripted = 0;
+    ready_credit = -1;
+    strict_stream = null;
+  endtask
+
+  // a run can name several tests, separated by commas, with both resets between them
+  function automatic void split_tests(string text, ref string names[$]);
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string run_tests;
+    string tests[$];
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_folder));
@@ -818,16 +1146,32 @@ module dq_engine_tb;
     latency_watch = 1;
     set_traffic(0, 100);
 
-    case (test_name)
-      "workload": run_workload();
-      "mixed": run_mixed();
-      "shapes", "masks", "slots", "extremes", "small_levels", "review": run_plain(test_name);
-      "backpressure": run_backpressure();
-      "reset_core": run_reset_core(0);
-      "reset_both": run_reset_core(1);
-      "reset_ent": run_reset_ent();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_tests = test_name;
+    split_tests(run_tests, tests);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) reset_between_tests();
+      case (test_name)
+        "workload": run_workload();
+        "mixed": run_mixed();
+        "shapes", "masks", "slots", "extremes", "small_levels", "review": run_plain(test_name);
+        "backpressure": run_backpressure();
+        "reset_core": run_reset_core(0);
+        "reset_both": run_reset_core(1);
+        "reset_ent": run_reset_ent();
+        "entropy_offered": run_entropy_offered();
+        "entropy_partial": run_entropy_partial();
+        "last_flags_offset", "last_flags_zero": run_last_flags(test_name);
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      end_scripted();
+    end
+    test_name = run_tests;
+    if (missed_tests.size() > 0) begin
+      string names = "";
+      foreach (missed_tests[i]) names = {names, (i > 0) ? ", " : "", missed_tests[i]};
+      fail($sformatf("%0d checks missed in %s", misses, names));
+    end
 
     $display("%s: latency at most %0d cycles, %0d core cycles", test_name, latency_max, core_cycle);
     $display("BENCH PASS");

@@ -166,7 +166,8 @@ def recost(levels, coefficients, config, rates, levels_count, stop=0):
 
         if n == last:
             total += last_cost(x, y, config, rates)
-            total += flags_cost(level, c0, c1, gt1 + g_offset, par + g_offset, gt3 + g_offset, 0)
+            # the level flags of the last position read context 0 of their group
+            total += flags_cost(level, c0, c1, gt1, par, gt3, 0)
             budget -= 1 if level == 1 else 3
             state = NEXT[(state, level & 1)]
             continue
@@ -192,7 +193,7 @@ def recost(levels, coefficients, config, rates, levels_count, stop=0):
         sumall = sum(values)
         if budget >= 4:
             sig = sig_base + (8 if chroma else 12) * max(0, state - 1) + min((sum1 + 1) >> 1, 3) + s_offset
-            g = min(sum1 - nsig, 4) + g_offset
+            g = 1 + min(sum1 - nsig, 4) + g_offset
             if level == 0:
                 total += c0[sig]
                 budget -= 1

@@ -576,6 +576,75 @@ def review():
     return [stream]
 
 
+def flat_flag_snapshot(stream, slot):
+    # one probability over all level-flag contexts, so that costs do not depend on which of them a level reads
+    words = [stream.contexts() for _ in range(dq.RATE_WORDS)]
+    for context in range(dq.GT1_L, dq.GT3_C + 11):
+        words[context >> 2][context & 3] = 16384
+    for word, contexts in enumerate(words):
+        stream.raw(dq.encode_snapshot(slot, word, contexts))
+
+
+def entropy_offered():
+    # eight one-beat level units, DC alone in lane 0
+    stream = Stream("entropy_offered", 1212)
+    flat_flag_snapshot(stream, 0)
+    values = [0] * 16
+    for index in range(8):
+        values[0] = 40 * (index + 1)
+        stream.lane_unit(4, 4, 0, 0, 0, list(values), (65535, 10, 65535))
+    return [stream]
+
+
+def level_unit_of(stream, width, height, last, limit):
+    # coefficients up to scan index last and none above it, so that the level unit has last / 4 + 1 beats
+    values = [0] * (width * height)
+    for n in range(last + 1):
+        values[n] = stream.rng.choice((-1, 1)) * stream.rng.randint(limit // 2, limit)
+    return values
+
+
+def entropy_partial(name, seed, plan):
+    # plan gives (width, height, last position) for each unit in order
+    stream = Stream(name, seed)
+    flat_flag_snapshot(stream, 0)
+    for width, height, last in plan:
+        values = level_unit_of(stream, width, height, last, 300)
+        stream.lane_unit(width, height, 0, 0, 0, values, (65535, 10, 65535))
+    return [stream]
+
+
+def check_level_lengths(units, plan):
+    for unit, (_, _, last) in zip(units, plan):
+        assert len(unit.levels) == last // 4 + 1, f"unit {unit.index} has {len(unit.levels)} level beats"
+
+
+# unit A of 4 beats, then B of 2 beats, which fits in the level FIFO with the rest of A
+PARTIAL_FIFO = [(4, 4, 15), (4, 4, 6), (4, 4, 13), (8, 4, 22), (4, 4, 0), (4, 4, 9)]
+
+# unit A of 4 beats, then B of 16 beats, more than the level FIFO holds
+PARTIAL_READOUT = [(4, 4, 15), (8, 8, 63), (4, 4, 3), (4, 4, 11), (8, 8, 40)]
+
+LAST_CONTEXT_SLOTS = {"last_flags_offset": (75, 96, 117), "last_flags_zero": (60, 81, 102)}
+
+
+def last_flags(name):
+    # p = 16384 in every context gives 16 for every bin, and three level-flag slots are then made costly
+    stream = Stream(name, 1313)
+    even = [16384] * (4 * dq.RATE_WORDS)
+    costly = list(even)
+    for slot in LAST_CONTEXT_SLOTS[name]:
+        costly[slot] = 2000
+    values = [200] + [0] * 15
+    for contexts in (even, costly):
+        for word in range(dq.RATE_WORDS):
+            stream.raw(dq.encode_snapshot(1, word, contexts[4 * word:4 * word + 4]))
+        stream.lane_unit(4, 4, 0, 1, 0, values, (32768, 12, 4000))
+    return [stream]
+
+
+# Every case file in tests/cases is written by this script from the reference model, and tests/test_model.py
+# fails when a fresh run differs from the committed files.
 SCENARIOS = [
     ("workload", workload),
     ("mixed", mixed),
@@ -589,7 +658,14 @@ SCENARIOS = [
     ("reset_ent", lambda: resets("reset_ent", 818)),
     ("reset_both", lambda: resets("reset_both", 828)),
     ("review", review),
+    ("entropy_offered", entropy_offered),
+    ("entropy_partial_fifo", lambda: entropy_partial("entropy_partial_fifo", 1414, PARTIAL_FIFO)),
+    ("entropy_partial_readout", lambda: entropy_partial("entropy_partial_readout", 1515, PARTIAL_READOUT)),
+    ("last_flags_offset", lambda: last_flags("last_flags_offset")),
+    ("last_flags_zero", lambda: last_flags("last_flags_zero")),
 ]
+
+LEVEL_PLANS = {"entropy_partial_fifo": PARTIAL_FIFO, "entropy_partial_readout": PARTIAL_READOUT}
 
 
 def write_stream(stream, out, engine):
@@ -634,7 +710,10 @@ def main():
                 engine.reset_core()
             engine.line = 0
             engine.units = []
-            summary(stream.name, write_stream(stream, args.out, engine), len(stream.beats))
+            units = write_stream(stream, args.out, engine)
+            if name in LEVEL_PLANS:
+                check_level_lengths(units, LEVEL_PLANS[name])
+            summary(stream.name, units, len(stream.beats))
 
 if __name__ == "__main__":
     main()
