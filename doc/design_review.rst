@@ -75,8 +75,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 13
      - The lane and top trunks at RVT: 316 ps from the south pin to the farthest lane pin and 423 ps from the lane pin to a gated register behind the widest gate's copy with two leaf levels, 740 ps flat against 595 ps.
      - serious
-     - Every clock cell is SLVT (BUFx16f and ICGx5, ICGx4 up to lane-r3), and the lane tree has a fixed depth with no leaf levels: each gate is copied for every group of at most 16 of its registers in a grid cell and drives the group directly, and ungated registers hang from a buffer at the same depth.
-     - lane tree trials at placement (runs/lane-clock-1.rst), the own flat clock check on the routed engine (insertion at SS)
+     - The clock buffers are SLVT, and so are the lane's clock gates (ICGx5_ASAP7_75t_SL). The top's clock gates are ICGx2_ASAP7_75t_R (RVT). The lane tree has a fixed depth with no leaf levels: each gate is copied for every group of at most 16 of its registers in a grid cell and drives the group directly, and ungated registers hang from a buffer at the same depth.
+     - lane tree trials at placement (run record Lane clock tree trials), the own flat clock check on the routed engine (insertion at SS)
    * - 14
      - The decision output budget of 680 ps leaves 530 ps from the clock edge at the port, so a decision register with SLVT clock-to-output can take about 450 ps of insertion, and under the 100 ps skew every register is then bound near 450 ps, tighter than 595 ps.
      - serious
@@ -118,4 +118,4 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - No change to the chains, which stay within one clock domain (Clocks and modes). Both clock ports carry the 10 ns shift clock.
      - the own scan shift simulation through all 20 chains on the routed engine
 
-Further points of the review are taken into the specification without a row of their own. The latency table lists every register stage, with the front end and rate precompute sharing five stages and three cycles spare. The flat clock insertion is measured right after the first lane's clock tree, before the top's tree is designed, because the estimate of 530 to 570 ps leaves little of the 595 ps. The entropy chain holds only 100 to 200 flip-flops. The core reset alone clears the level FIFO's write side, so the bench's reset runs check that ``lvl_valid`` stays low and that no level unit is delivered without its end beat. The lane-3 chains end in a top register near the ``scan_out`` pins.
+Further points of the review are taken into the specification without a row of their own. The latency table lists every register stage that is built, with the front end and rate precompute sharing five stages, and the total stays within the 20-cycle limit. The flat clock insertion is measured right after the first lane's clock tree, before the top's tree is designed, because the estimate of 530 to 570 ps leaves little of the 595 ps. The entropy chain holds only 100 to 200 flip-flops. The core reset alone clears the level FIFO's write side, so the bench's reset runs check that ``lvl_valid`` stays low and that no level unit is delivered without its end beat. The lane-3 chains end in a top register near the ``scan_out`` pins.

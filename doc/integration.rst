@@ -73,7 +73,7 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
    * - ``dec_data[0]`` to ``dec_data[19]``
      - south
      - M7
-     - x = 331.728 to 334.160, 0.128 pitch
+     - x = 331.600 to 334.032, 0.128 pitch
      - core
      - 680 out
    * - ``core_clk``
@@ -85,7 +85,7 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
    * - ``dec_data[20]`` to ``dec_data[39]``, ``dec_valid``
      - south
      - M7
-     - x = 334.416 to 336.976, 0.128 pitch
+     - x = 334.544 to 337.104, 0.128 pitch
      - core
      - 680 out
    * - ``ent_clk``
@@ -97,7 +97,7 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
    * - even ``lvl_data`` bits 0 to 70, then ``lvl_ready``
      - notch south
      - M5
-     - x = 336.300 to 363.948, 0.768 pitch
+     - x = 336.252 to 363.900, 0.768 pitch
      - ent
      - 750 out, ``lvl_ready`` 500 in
    * - odd ``lvl_data`` bits 1 to 71, then ``lvl_valid``
@@ -116,9 +116,11 @@ Clocks
 
 ``core_clk`` enters on M7 at the middle of the south edge, at the foot of the 8.016 um channel between ``u_lane1`` and ``u_lane2``. The chip's clock reaches it from the south, since the chip can route over neither the L nor the notch. ``ent_clk`` enters on M5 on the notch's south edge, 0.996 um east of the inner corner, and the entropy coder in the notch must supply it. It clocks only the entropy domain, which is the read side of the level FIFO and the level stream. The two clocks are asynchronous.
 
-The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_clk`` pin, one BUFx16f repeater halfway up the channel and a hub buffer at the channel's north end in the top channel. From the hub an arm of two BUFx16f runs west and another runs east along the top channel, and each arm end drives a BUFx8 tap beside the clock pin of each of its two lanes. Each lane pin is therefore six cells below the port. The top's own registers and SRAMs hang from the first buffer of the west arm through two trees of their own, one for the registers and SRAMs and one for the 52 clock gate cells. Each is a middle buffer and levels of halves down to its taps, with a leaf level from the tree builder below, and it puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port.
+The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_clk`` pin, one BUFx16f repeater halfway up the channel and a hub buffer at the channel's north end in the top channel. From the hub an arm of two BUFx16f runs west and another runs east along the top channel, and each arm end drives a BUFx8 tap beside the clock pin of each of its two lanes. Each lane pin is therefore six cells below the port, plus any trim buffer ahead of its tap.
 
-Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid, and 78 BUFx16f taps drive 667 ICGx4 gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers). Every register and SRAM of the lane is exactly seven cells below the lane pin.
+The top's own registers hang from a tree of their own, a middle buffer and five levels of halves down to 32 taps, with a leaf level from the tree builder below. The top's clock gates are ICGx2_ASAP7_75t_R, and each is copied for every 50 um square that holds its registers. The 52 gate cells hang from a second tree, a middle buffer and four levels of halves. Each tree leaves the trunk through a BUFx16f of its own at the trunk buffer whose arrival brings the tree nearest the lanes' registers. Each top SRAM has a BUFx12f leaf buffer of its own at its clock pin, driven from the input of the register tap nearest to it. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, with a copy of the buffer at each part. After the tree, BUFx12f trim buffers are added round by round at the root of each register tap, gate copy and SRAM leaf whose sinks arrive more than half a buffer early against a target above the lanes' registers, and ahead of the tap of each lane that arrives early. This puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer at the row point nearest its pin and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port. The flow builds every clock tree from SLVT buffers.
+
+Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid, and 78 BUFx16f taps drive 667 ICGx5_ASAP7_75t_SL gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers). Every register and SRAM of the lane is exactly seven cells below the lane pin.
 
 Insertion is measured flat from each clock port to the clock pins of all registers and SRAMs, through the lanes. The limits are 595 ps of insertion, 100 ps of skew and 60 ps of slew at any clock pin.
 
@@ -228,7 +230,7 @@ Resets
      - 8 cycles (13.3 ns)
      - three-stage synchronizer in ``dq_reset``, then synchronous reset of the entropy domain
 
-Both resets are active low and asynchronous at the pins, so the chip may drive them from any source. Both clocks must run while either reset is low, because the flip-flops behind the synchronizers have synchronous resets (no scan flip-flop of the kit has an asynchronous one). Both resets must be applied after power-up. Either reset can also be applied alone, and no order is required between the two, since the block runs the level FIFO's clearing handshake itself and holds its internal resets until it ends. What each reset does to traffic in flight, and when ``in_ready`` and ``lvl_valid`` return, is given in the chapter Interfaces, section Resets.
+Both resets are active low and asynchronous at the pins, so the chip may drive them from any source. Both clocks must run while either reset is low, because the flip-flops behind the synchronizers have synchronous resets (no scan flip-flop of the kit has an asynchronous one). Both resets must be applied after power-up. Traffic starts only after both power-up resets have ended. Either reset can also be applied alone, and no order is required between the two, since the block runs the reset handshake between its two clock domains itself and holds the affected ports until it ends. What each reset does to traffic in flight, and when ``in_ready`` and ``lvl_valid`` return, is given in the chapter Interfaces, section Resets.
 
 Scan
 ----

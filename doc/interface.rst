@@ -31,7 +31,7 @@ Port               Dir   Width  Clock     Use
 Input stream
 ------------
 
-``in_data[63:0]`` is the payload and ``in_data[79:64]`` the header. ``in_data[79:78]`` gives the beat type.
+``in_data[63:0]`` is the payload and ``in_data[79:64]`` the header. ``in_data[79:78]`` gives the beat type. Beats pass a two-entry input register, so a beat that must wait is accepted and waits there with the beat after it, and ``in_ready`` then falls.
 
 ==========  ==================  ==============================================
 type        beat                use
@@ -105,19 +105,19 @@ Bits     Field         Meaning
 63:0     contexts      four 16-bit context states, slot ``4 * word + i`` in bits 16i+15 to 16i
 =======  ============  ================================================================
 
-Bits 14:0 of a context state are the probability ``p`` of the trellis chapter, and bit 15 is ignored. Words 0 to 51 carry the 208 context slots of the rate table. Words 52 to 63 are stored and never used. Each snapshot beat is written to the context store at ``64 * slot + word`` and, for words 0 to 51, turned into one rate-table word that is broadcast to every lane at once. A snapshot is whole when its words 0 to 51 have arrived in one run, in increasing order and without another slot's beat in between. The lanes then hold the rate table of that slot.
+Bits 14:0 of a context state are the probability ``p`` of the trellis chapter, and bit 15 is ignored. Words 0 to 51 carry the 208 context slots of the rate table. Words 52 to 63 are stored and never used. Each snapshot beat is written to the context store at ``64 * slot + word`` and, for words 0 to 51, turned into one rate-table word that is broadcast to every lane at once. A snapshot is whole when its words 0 to 51 have arrived in one run, in increasing order and without a configuration or another slot's beat in between. The lanes then hold the rate table of that slot.
 
 Ordering rules
 ~~~~~~~~~~~~~~
 
 - Beats take effect in the order in which they are accepted.
-- A snapshot beat that follows a unit waits, with ``in_ready`` low, until that unit's last coefficient has passed the rate stage of the lanes. A configuration change or a rate-table write therefore never meets a unit in flight.
-- A configuration that names the slot whose whole snapshot the lanes hold starts at once. A configuration that names any other slot, or follows a snapshot that is not whole, first rebuilds the rate table from the context store (52 words), with ``in_ready`` low. The rebuild stall is given in the specification's latency table.
+- A snapshot beat that follows a unit waits in the input register until that unit's last coefficient has passed the rate stage of the lanes. A configuration change or a rate-table write therefore never meets a unit in flight.
+- A configuration that names the slot whose whole snapshot the lanes hold starts at once. A configuration that names any other slot, or follows a snapshot that is not whole, first rebuilds the rate table from the context store (52 words) while it waits in the input register. The rebuild stall is given in the specification's latency table.
 - A snapshot that rewrites the slot named by the configuration just before it does not change that unit: the unit's coefficients are all accepted before the snapshot beat. The next configuration that names that slot uses the new contents.
-- Snapshot beats never wait on a rebuild, because a rebuild holds ``in_ready`` low until it ends.
+- Snapshot beats never wait on a rebuild, because the beats that follow a configuration are its unit's coefficients.
 - A coefficient beat outside a unit is accepted and ignored, and so is a reserved beat.
-- Units follow each other without a gap: the configuration beat of the next unit can be accepted in the cycle after the last coefficient beat of the previous one, and its first coefficient in the cycle after that, unless a credit, a snapshot or a rebuild holds it.
-- A unit is admitted (its configuration beat accepted) only when every lane's survivor and coefficient queues and the level queue have ``N/4`` free words. Snapshot beats are not held by a full queue.
+- Units follow each other without a gap: the configuration beat of the next unit can be accepted in the cycle after the last coefficient beat of the previous one, and its first coefficient in the cycle after that, unless a credit, a snapshot or a rebuild holds it in the input register.
+- A unit is admitted (its configuration beat leaves the input register) only when every lane's survivor and coefficient queues and the level queue have ``N/4`` free words and fewer than 64 units are held between admission and the end of their level readout. Snapshot beats are not held by a full queue.
 - The context store is not cleared by reset. A configuration that names a slot never written gives costs from whatever the store holds.
 
 Shared resources
@@ -128,13 +128,13 @@ Where two requests can meet on one memory word or one resource, the outcome is f
 ========================================================  ============================================================
 Requests                                                  Outcome
 ========================================================  ============================================================
-snapshot beat to the slot that a rebuild reads            cannot happen: a rebuild holds ``in_ready`` low until it ends
+snapshot beat to the slot that a rebuild reads            cannot happen: the beats after a configuration are its unit's coefficients
 snapshot beat to the slot of the unit in flight           the unit keeps the table it started with, because the beat waits until the unit has passed the rate stage
 configuration or rate-table write during a unit           cannot happen: both wait for the unit, as above
 write and traceback read on one SRAM of a lane queue       the write goes first, and the read follows in the next free cycle
 read and write of one SRAM word in one cycle               cannot happen: each SRAM takes one access per cycle, and a unit's words are all written before its traceback starts
 write and readout on one SRAM of the level queue           the write goes first, and the readout waits a cycle
-level FIFO full                                           the level queue's readout waits; decisions and traceback go on until the level queue itself is full, and then new units wait at ``in_ready``
+level FIFO full                                           the level queue's readout waits. Decisions and traceback go on until the level queue itself is full or holds 64 units, and then new units wait at ``in_ready``
 level FIFO empty                                          ``lvl_valid`` is low
 two lanes returning traceback words                       cannot happen: tracebacks run one at a time, in unit order
 ========================================================  ============================================================
@@ -152,12 +152,12 @@ Bits     Field          Meaning
 39:32    ``tag``        the unit's tag
 =======  =============  ============================================================
 
-The winner is the enabled lane with the lowest cost. Equal costs go to the lower lane number. Decisions come out in unit order, at most 20 core cycles after the unit's last coefficient beat is accepted.
+The winner is the enabled lane with the lowest cost. Equal costs go to the lower lane number. The compare orders the saturated sums, so totals at 2**24-1 tie and go to the lower lane. Decisions come out in unit order, at most 20 core cycles after the unit's last coefficient beat is accepted.
 
 Level stream
 ------------
 
-Each unit of the decision port gives exactly one level unit, in the same order. A level unit is the winner's levels from the word that holds the last position down to word 0, one word of four scan positions per beat.
+Each unit of the decision port gives exactly one level unit, in the same order, unless a reset drops it (section Resets). A level unit is the winner's levels from the word that holds the last position down to word 0, one word of four scan positions per beat.
 
 =======  =============  =================================================================
 Bits     Field          Meaning
@@ -181,12 +181,16 @@ Both resets are asynchronous at the ports and are synchronized in their own doma
 ==============  ===========================================================================
 Reset           Effect on traffic in flight
 ==============  ===========================================================================
-core alone      Every unit inside the engine is lost, and no decision is given for it. The level FIFO is emptied by a handshake with the entropy domain. A level unit that was partly delivered is closed by an abort beat, and later beats come only from units configured after the reset. ``in_ready`` stays low until the lanes and the FIFO are out of reset. The context store keeps its contents, and the lanes' rate table is marked not whole.
-entropy alone   ``lvl_valid`` is low during the reset. The level FIFO is emptied, and the level unit being read out of the level queue is dropped. Decisions are not affected, and the next level unit delivered after the reset starts with a start beat.
-both            Both of the above.
+core alone      Every unit inside the engine is lost, and no decision is given for it. Beats already in the level FIFO are offered in order until the entropy side takes the request of the clearing handshake, at most 5 ``core_clk`` plus 4 ``ent_clk`` cycles after the port falls, and the FIFO is then emptied. A level unit that was partly delivered is closed by an abort beat, and later beats come only from units configured after the reset. A snapshot beat accepted in the last 3 ``core_clk`` cycles before the port falls, or later, can be lost, so its slot must be written again after the reset. ``in_ready`` stays low until the lanes and the FIFO are out of reset. The context store keeps its contents, and the lanes' rate table is marked not whole.
+entropy alone   ``lvl_valid`` is low during the reset. The level unit whose start beat was accepted without its end beat is dropped. Every other level unit is delivered whole and in order after the reset, each from its start beat. Decisions are not affected.
+both            As for a core reset alone, but beats in the level FIFO are offered only while the entropy side is out of reset, and no abort beat follows.
 ==============  ===========================================================================
 
-A transfer on a port is never accepted while the logic behind it is in reset. The logic enters reset when the synchronized reset reaches it, at most 4 cycles of its clock after the port falls, and ``in_ready`` and ``lvl_valid`` are low from that cycle. ``in_ready`` rises again only when the lanes and the FIFO handshake are out of reset, at least 4 cycles after the synchronized core reset ends. During a core reset alone the entropy side is not in reset, so a level beat on offer stays on offer until it is accepted, and no new beat but the abort beat follows until the FIFO handshake ends. During an entropy reset ``lvl_valid`` is low. The abort beat has ``end`` and ``abort`` set, ``count`` 3 and levels 0, and follows only when a start beat was accepted without its end beat. An entropy reset clears that record, so a reset of both domains gives no abort beat.
+A transfer on a port is never accepted while the logic behind it is in reset. The logic enters reset when the synchronized reset reaches it, at most 4 cycles of its clock after the port falls, and ``in_ready`` and ``lvl_valid`` are low from that cycle. After a core reset ``in_ready`` rises again only when the lanes and the FIFO handshake are out of reset, at least 4 cycles after the synchronized core reset ends and at most 18 ``core_clk`` plus 13 ``ent_clk`` cycles after the later of the two ports rises.
+
+During a core reset alone the entropy side is not in reset. A level beat that is on offer when the entropy side takes the request stays on offer until it is accepted, and no new beat but the abort beat follows until the FIFO handshake ends. The abort beat has ``end`` and ``abort`` set, ``count`` 3, and every other bit 0. It follows only when a start beat was accepted without its end beat. An entropy reset clears that record, so no abort beat follows an entropy reset alone, and a reset of both domains gives none.
+
+During an entropy reset alone the core side goes on deciding units and reading level units into the FIFO, and the FIFO keeps its entries. A beat that was on offer and not accepted when the reset came is offered again after it. The entropy side then skips the beats ahead of the next start beat, which are the rest of the dropped level unit.
 
 Lane ports
 ----------
@@ -233,6 +237,8 @@ Port                   Dir   Width  Use
 ``trace_last``         out   10     scan index of the last position, with trace_end
 =====================  ====  =====  =============================================================
 
-A unit's ``cfg_valid`` comes at least one cycle before its ``coef_start``, and the fields hold until the next ``cfg_valid``, which comes no earlier than 16 cycles after ``coef_start``. ``trace_start`` comes only while traceback is idle, at least 2 cycles after the previous ``trace_end``. ``cost_valid`` comes exactly 10 cycles after the cycle in which ``coef_end`` is at the port. Coefficients of a unit can come with gaps, since the input stream can pause inside a unit, and the lane processes them in order without back-pressure and without adding to the latency of ``cost_valid``. Units come back to back: with ``coef_end`` in cycle t, the next unit's ``cfg_valid`` can come in cycle t+1 and its ``coef_start`` in cycle t+2, while the previous unit is still in the lane's pipeline, so every stage must use its own unit's configuration. The lane accepts such a stream without a stall, because a tree unit of 4x4 units leaves no spare cycle in the 6,536 that 4K60 allows. ``rate_valid`` never comes while a unit is between the lane's input and its rate stage. A disabled lane (``cfg_enable`` low) ignores the unit's coefficients and returns no cost.
+A unit's ``cfg_valid`` comes at least one cycle before its ``coef_start``, and the fields hold until the next ``cfg_valid``, which comes no earlier than the cycle after the unit's ``coef_end``. ``coef_start`` and ``coef_end`` count only with ``coef_valid``. ``trace_start`` comes only while traceback is idle, at least 2 cycles after the previous ``trace_end``, and the ``trace_start`` of a unit comes no earlier than the cycle after its ``cost_valid``. ``trace_base``, ``trace_words`` and ``trace_state`` are read with ``trace_start`` only.
+
+``cost_valid`` comes exactly 10 cycles after the cycle in which ``coef_end`` is at the port. Coefficients of a unit can come with gaps, since the input stream can pause inside a unit, and the lane processes them in order without back-pressure and without adding to the latency of ``cost_valid``. Units come back to back: with ``coef_end`` in cycle t, the next unit's ``cfg_valid`` can come in cycle t+1 and its ``coef_start`` in cycle t+2, while the previous unit is still in the lane's pipeline, so every stage must use its own unit's configuration. The lane accepts such a stream without a stall, because a tree unit of 4x4 units leaves no spare cycle in the 6,536 that 4K60 allows. ``rate_valid`` never comes while a unit is between the lane's input and its rate stage. A disabled lane (``cfg_enable`` low) ignores the unit's coefficients and returns no cost.
 
 The lane's two queues (survivor decisions and coefficient buffer) are each a pair of 256x64 SRAMs addressed as 512 words. Word ``w`` of a unit is at ``(base + w) mod 512``. The survivor word holds, for scan positions ``4w + i``, the decisions of the four states in bits ``16i + 4s + 3`` to ``16i + 4s``. The coefficient word holds, for scan position ``4w + i``, ``lo_0`` in bits 16i+13:16i, ``lo_1 - lo_0`` in bit 16i+14 and the sign in bit 16i+15. Words are written as the trellis finishes them, word ``N/4 - 1`` first, at most one word in four cycles, and a write takes precedence over a traceback read of the same SRAM. Traceback reads word 0 first and returns one word of levels per cycle when it is not held back by a write, ending with the word that holds the last position. The top frees a unit's words when its traceback ends. Tracebacks run one at a time in unit order, and a unit without traceback frees its words in unit order too, so that no new unit can overwrite the words of a unit still waiting for its traceback.

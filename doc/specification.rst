@@ -24,7 +24,14 @@ Resets
 
 ``core_rst_n`` and ``ent_rst_n`` are asynchronous and active low at the ports. Each is synchronized by a three-stage synchronizer in its own domain (three stages for the MTBF over ten years), and every flip-flop behind it has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The lanes receive the synchronized core reset through the lane bus pipeline, at the same depth as their data. The effect of each reset on traffic in flight is given in the chapter Interfaces.
 
-Each reset must be held low for at least 8 cycles of its own clock. A low level shorter than one cycle can be missed by the synchronizer. The 8 cycles cover the three synchronizer stages and leave margin for the clock edges, and every pipeline register clears in the first cycle of the synchronous reset. The level FIFO is emptied by a handshake that the core side always runs, for either reset: the core side freezes its write pointer and raises a request from a register (a decode of its sequencer state could glitch where the entropy side samples it), the entropy side sees it through its own three-stage synchronizer and clears its read pointer, and the acknowledge returns the same way before the core side clears its write pointer. A Gray pointer therefore never changes by more than one bit where the other side can see it. The handshake takes at most about 8 cycles of each clock and runs inside the engine, which holds its internal resets until it ends, so it sets no longer external minimum.
+Each reset must be held low for at least 8 cycles of its own clock. A low level shorter than one cycle can be missed by the synchronizer. The 8 cycles cover the three synchronizer stages and leave margin for the clock edges, and every pipeline register clears in the first cycle of the synchronous reset.
+
+The core side runs a handshake with the entropy side after either reset. It raises a request from a register (a decode of its sequencer state could glitch where the entropy side samples it), the entropy side sees the request through its own three-stage synchronizer, and the acknowledge returns the same way. There are two kinds of handshake.
+
+- After a core reset, alone or with an entropy reset, the handshake empties the level FIFO. The core side freezes its write pointer, the entropy side clears its pointers when it sees the request, and the core side clears its write pointer after the acknowledge. A Gray pointer therefore never changes by more than one bit where the other side can see it.
+- After an entropy reset alone, the handshake clears nothing and does not stop the core side, which goes on reading level units into the FIFO. The entropy side holds its output until the request falls.
+
+The core side tells the two kinds apart by a clear flag, which it sets in its own reset and drops when the sequencer returns to idle. The flag crosses on a three-stage synchronizer of its own, and the entropy side clears only while both the request and the flag are high. The ports wait for the handshake (chapter Interfaces, section Resets), so it sets no longer external minimum.
 
 Floorplan
 ---------
@@ -82,7 +89,7 @@ Every lane port is registered on both sides of the boundary, so each boundary si
 Clock distribution
 ------------------
 
-The core clock reaches every register and SRAM through trees that the flow builds by script, and every clock cell is SLVT. The decision port sets the insertion that the design can take: its 680 ps output budget leaves 530 ps after the clock edge at the port for the decision register's insertion, its clock-to-output and the wire to the pin, so that register can take about 450 ps, and under the 100 ps skew limit every other register sits within that window too. The budget is split at SS as follows.
+The core clock reaches every register and SRAM through trees that the flow builds by script. The buffers of these trees and the lane's clock gates (ICGx5_ASAP7_75t_SL) are SLVT, and the top's clock gates are ICGx2_ASAP7_75t_R, which is RVT. The decision port sets the insertion that the design can take: its 680 ps output budget leaves 530 ps after the clock edge at the port for the decision register's insertion, its clock-to-output and the wire to the pin, so that register can take about 450 ps, and under the 100 ps skew limit every other register sits within that window too. The budget is split at SS as follows.
 
 =============================================  ==============  ========================================================================================================================
 Part                                           SS budget       Structure
@@ -312,7 +319,7 @@ context store           2 at the top    4 context states                   8 sna
 level queue             2 at the top    4 levels                           winning levels in unit order, read out per unit
 ======================  ==============  =================================  ==========================================
 
-Each pair is one queue of 512 words allocated by words, not by unit. A unit of N coefficients takes N/4 words. Its words are freed in unit order when its traceback ends, or after its decision when none follows, and its level words when its readout ends. A write has priority over a read of the same SRAM, because a unit writes one word in four cycles. The top admits a unit only when the lane queues and the level queue have room, counted in words, so small units follow large ones without waiting for a whole buffer. All lanes get the same allocation, since they run in lockstep.
+Each pair is one queue of 512 words allocated by words, not by unit. A unit of N coefficients takes N/4 words. Its lane words are freed in unit order when its traceback ends, or after its decision when none follows. Its level words and its unit credit are freed when its last beat goes into the level FIFO, and an entry of the level FIFO is freed when the entropy side has accepted its beat (or skipped it after an entropy reset). A write has priority over a read of the same SRAM, because a unit writes one word in four cycles. The top admits a unit only when the lane queues and the level queue have room, counted in words and in units (at most 64), so small units follow large ones without waiting for a whole buffer. All lanes get the same allocation, since they run in lockstep.
 
 Top units
 ---------
@@ -337,21 +344,24 @@ Clock gating covers idle and disabled lanes, the rate-table words on their write
 Latency and throughput
 ----------------------
 
-======================================================  ===========
-Step                                                    core cycles
-======================================================  ===========
-input register and header decode                        2
-lane bus pipeline in the top channel (all lanes equal)  2
-lane input register                                     1
-front end and rate precompute                           5
-add-compare-select of the last coefficient              1
-minimum over end states                                 2
-lane output register and cost return                    2
-compare and decision register                           2
-total, last coefficient accepted to ``dec_valid``       17 (limit 20)
-======================================================  ===========
+==============================================================  ===========
+Register stage                                                  core cycles
+==============================================================  ===========
+input register                                                  1
+header decode and dispatch register                             1
+lane bus pipeline in the top channel (all lanes equal)          2
+lane input register                                             1
+front end and rate precompute                                   5
+add-compare-select of the last coefficient                      1
+minimum over end states                                         2
+lane output register                                            1
+cost return in the top channel                                  2
+discarded energy added and saturated                            1
+four-way compare and decision register                          1
+total                                                           18 (limit 20)
+==============================================================  ===========
 
-Every register stage is listed. The three spare cycles allow a second channel stage each way if the top channel needs it.
+The total is counted from the cycle in which the last coefficient beat is accepted to the cycle in which ``dec_valid`` is high. It is the same for every unit with a lane enabled, since the last coefficient never waits in the input register and a gap in the coefficients adds no latency.
 
 A 16x16 unit with four candidates takes 256 coefficient beats and one configuration beat. A whole snapshot takes 52 beats, and a snapshot after a unit waits until that unit's last coefficient has passed the rate stage, about 8 cycles, so a snapshot every 24 units adds about 2.5 cycles per unit. The throughput target is 260 cycles per unit between configuration beats, stalls included. A configuration that names a slot other than the lanes' whole snapshot costs a rebuild of 52 reads from the context store and the builder's and channel's pipeline, about 60 cycles.
 

@@ -92,8 +92,8 @@ The context slots of position ``(x, y)`` with ``d = x + y`` on a path in state `
 
 - luma significance ``SIG_L + 12 * max(0, s - 1) + sig_index + (8 if d < 2 else 4 if d < 5 else 0)``;
 - chroma significance ``SIG_C + 8 * max(0, s - 1) + sig_index + (4 if d < 2 else 0)``;
-- luma level flags ``G = gt_index + (15 if d == 0 else 10 if d < 3 else 5 if d < 10 else 0)``, used as ``GT1_L + G``, ``PAR_L + G`` and ``GT3_L + G``;
-- chroma level flags ``G = gt_index + (5 if d == 0 else 0)``, used as ``GT1_C + G``, ``PAR_C + G`` and ``GT3_C + G``.
+- luma level flags ``G = 1 + gt_index + (15 if d == 0 else 10 if d < 3 else 5 if d < 10 else 0)``, used as ``GT1_L + G``, ``PAR_L + G`` and ``GT3_L + G``;
+- chroma level flags ``G = 1 + gt_index + (5 if d == 0 else 0)``, used as ``GT1_C + G``, ``PAR_C + G`` and ``GT3_C + G``.
 
 Level rate
 ----------
@@ -123,7 +123,7 @@ A path starts at its last position, the first nonzero level in coding order. The
 - for chroma, ``X = LX_C`` and ``shift = min(2, (1 << log2cw) >> 3)``;
 - ``prefix_y`` is the same with ``LY_L`` or ``LY_C`` and ``log2ch``.
 
-The level at the last position is context coded with an empty template (``G`` is the diagonal offset alone and ``rice`` is 0) and has no significance bin, so level ``k`` costs the last-position cost plus the level-flag and remainder terms above. The budget of a new path is ``(7 << (log2cw + log2ch)) >> 2`` less the bins of that level (1, or 3 for ``k >= 2``).
+The level at the last position is context coded with ``G = 0`` (context 0 of each of the component's level-flag groups, whatever its diagonal) and ``rice = 0``, and has no significance bin, so level ``k`` costs the last-position cost plus the level-flag and remainder terms above. The budget of a new path is ``(7 << (log2cw + log2ch)) >> 2`` less the bins of that level (1, or 3 for ``k >= 2``).
 
 A path may start at scan index ``n`` only inside the coded region and where the candidate's last-position rule allows it:
 
@@ -186,6 +186,7 @@ The rate model estimates the bits of VVC residual coding and differs from it whe
 
 - The escape of the Golomb-Rice length is ``5 + 2 * msb((v >> r) - 4) + r``, one bit shorter than VVC's for the same value, so a value just past the escape costs the same as the one before it.
 - The last-position contexts take their offset and shift from the coded size, where VVC takes them from the transform size and uses the coded size only for the longest prefix.
+- The Rice parameters are taken from ``sumall`` of the stored values, which are clipped above 15, where VVC sums the full levels, so large neighbours give a smaller parameter here.
 - A bypass-coded level 0 costs ``16 * (1 + rice0)``, without VVC's mapping of the zero position.
 - The significance flag inferred at the last position of a coded subblock whose other levels are zero is still charged.
 - The rules for the last position apply per transform unit. VVC decides whether ``lfnst_idx`` is sent from the whole coding unit, so rule 2 can forbid a luma start at DC that the chroma would have allowed. The engine then loses a choice but never gives an illegal result.
