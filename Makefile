@@ -19,7 +19,7 @@ LANE_RTL = $(filter-out rtl/dq_lane_pipe.sv,$(sort $(wildcard rtl/dq_lane*.sv)))
 ENGINE_RTL = $(sort $(wildcard rtl/*.sv))
 
 # lane floorplan
-LANE_UTILIZATION := 0.566
+LANE_UTILIZATION := 0.570
 HOLD_BUFFERS_PER_INPUT := 5
 # growth from the scan netlist to the placed lane, measured on the first placement
 PLACE_GROWTH := 0.13

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The figures below are read from the release build of commit 9be0e75, run release 1.0, which routed the lane and then the top from a clean checkout. Each table names its run, and the text says where a figure could not be read from release 1.0. The block is not signed off, and its open items are listed at the end of these notes.
+``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are read from lane-r14, the lane of the clean build of commit 22fadf0, which routes the lane and then the top from a clean checkout. The top's figures and the flat figures across the hierarchy are still those of the release build of commit 9be0e75, run release 1.0, and are replaced once the top of the same clean build, engine-r14, is complete. Each table names its run, and the text says where a figure could not be read. On release 1.0 the block is not signed off, and its open items are listed at the end of these notes.
 
 Outline
 -------
@@ -120,7 +120,7 @@ The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_
 
 The top's own registers hang from a tree of their own, a middle buffer and five levels of halves down to 32 taps, with a leaf level from the tree builder below. The top's clock gates are ICGx2_ASAP7_75t_R, and each is copied for every 50 um square that holds its registers. The 52 gate cells hang from a second tree, a middle buffer and four levels of halves. Each tree leaves the trunk through a BUFx16f of its own at the trunk buffer whose arrival brings the tree nearest the lanes' registers. Each top SRAM has a BUFx12f leaf buffer of its own at its clock pin, driven from the input of the register tap nearest to it. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, with a copy of the buffer at each part. After the tree, BUFx12f trim buffers are added round by round at the root of each register tap, gate copy and SRAM leaf whose sinks arrive more than half a buffer early against a target above the lanes' registers, and ahead of the tap of each lane that arrives early. This puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer at the row point nearest its pin and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port. The flow builds every clock tree from SLVT buffers.
 
-Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid, and 78 BUFx16f taps drive 667 ICGx5_ASAP7_75t_SL gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers). Every register and SRAM of the lane is exactly seven cells below the lane pin.
+Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid. In lane-r14, 80 BUFx16f taps below the grid drive 688 ICGx5_ASAP7_75t_SL gate copies and 19 BUFx16f (one for each SRAM and 15 for the ungated registers), and every register and SRAM of the lane is exactly seven cells below the lane pin.
 
 Insertion is measured flat from each clock port to the clock pins of all registers and SRAMs, through the lanes. The limits are 595 ps of insertion, 100 ps of skew and 60 ps of slew at any clock pin.
 
@@ -159,11 +159,11 @@ Insertion is measured flat from each clock port to the clock pins of all registe
 
 The figures come from the project's flat clock check, which times the engine with every lane linked to its own netlist and parasitics and walks the trees at each corner in both modes. The two modes give the same figures. The latest ``core_clk`` sinks are lane registers and the earliest is a register of the top (``u_lane_pipe/cost_stage0[107]_reg``).
 
-The lane's tree takes 165.5 to 213.8 ps at SS and 116.4 to 150.7 ps at FF from its clock pin, as its Liberty view of release 1.0 states. At SS the lane registers sit at 404.5 to 455.9 ps flat and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew is set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
+The lane's tree takes 163.1 to 209.9 ps at SS and 114.1 to 144.6 ps at FF from its clock pin to a rising edge at the registers, as the Liberty views of lane-r14 state. In the flat check of release 1.0, the lane registers sat at 404.5 to 455.9 ps at SS and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew was set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
 
 Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and M6 in the lanes, with lower layers only at pin access (segments of at most 2 um). The table gives the clock wire by layer from the project's clock wire report, which also comes with the hand-off views.
 
-.. list-table:: Clock wire by layer (um), run release 1.0
+.. list-table:: Clock wire by layer (um), top of run release 1.0, lane of run lane-r14
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -175,28 +175,28 @@ Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and
    * - M2
      - 129.4
      - 3,785.7
-     - 18.2
-     - 7,640.5
+     - 13.3
+     - 7,848.9
    * - M3
      - 177.0
      - 4,243.3
-     - 150.1
-     - 7,424.9
+     - 143.0
+     - 7,648.8
    * - M4
      - 140.5
      - 444.1
-     - 230.3
-     - 2,058.6
+     - 154.0
+     - 2,620.7
    * - M5
      - 147.3
      - 93.9
-     - 2,875.5
-     - 43.5
+     - 2,985.1
+     - 26.2
    * - M6
      - 3,778.6
      - 3.8
-     - 1,282.5
-     - 7.7
+     - 1,358.7
+     - 93.7
    * - M7
      - 2,817.9
      - 0.0
@@ -205,10 +205,10 @@ Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and
    * - total
      - 7,190.7
      - 8,570.9
-     - 4,556.7
-     - 17,175.2
+     - 4,654.2
+     - 18,238.4
 
-The top has 263 trunk and 461 leaf clock nets, and the lane 103 and 687. At both levels some trunk segments longer than 2 um still run below the trunk layers, and they are listed under Open items.
+The top of release 1.0 has 263 trunk and 461 leaf clock nets, and the lane of lane-r14 has 105 and 707. At both levels some trunk segments longer than 2 um still run below the trunk layers (in lane-r14, three segments on M4 of 2.09 to 2.54 um), and they are listed under Open items.
 
 Resets
 ------
@@ -237,7 +237,7 @@ Scan
 
 The block has 20 full-scan chains, each within one clock domain. In shift mode the tester holds ``scan_en`` at 1 and drives both clock ports at 10 ns (100 MHz). It must change ``scan_en`` and ``scan_in`` at most once in each 10 ns shift cycle and only while both clocks are low, because the constraints time the scan ports over exactly that cycle. In functional mode ``scan_en`` must be held at 0. Each lane chain ends in a top register (``scan_end_N_reg``) placed 1 um east of its ``scan_out`` pin.
 
-.. list-table:: Scan chains, run release 1.0
+.. list-table:: Scan chains, lane part of run lane-r14, top of run release 1.0
    :header-rows: 1
    :widths: 24 12 34 14 16
 
@@ -249,12 +249,12 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
    * - 0, 1, 4, 5, 8, 9, 12, 13
      - ``core_clk``
      - lane chains 0 and 1 of ``u_lane0`` to ``u_lane3``, then the end register
-     - 2,348
+     - 2,375 in the lane and the end register
      - true
    * - 2, 3, 6, 7, 10, 11, 14, 15
      - ``core_clk``
      - lane chains 2 and 3, then the end register
-     - 2,347
+     - 2,374 in the lane and the end register
      - inverted
    * - 16, 17
      - ``core_clk``
@@ -272,7 +272,7 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
      - 102
      - true
 
-The chains hold 41,635 scan flip-flops. The longest chain takes 2,348 shift cycles, which is 23.5 us at 100 MHz. The lengths and polarities are traced in the final netlists of release 1.0 by the netlist reader of the project's scan shift simulation. That simulation shifted the four chains of the lane's netlist at the traced lengths and polarities and passed. Its run on the engine had not finished when these notes were written, so the block's 20 chains have not yet been shifted on this build.
+The lane rows give the lane's own chains of lane-r14, traced in its final netlist by the netlist reader of the project's scan shift simulation. Chains 0 and 1 of the lane hold 2,375 scan flip-flops and chains 2 and 3 hold 2,374, which is 9,498 in each lane, and the top adds its end register to each. The top rows, the polarities at the block's ``scan_out`` pins and the totals are those of release 1.0, whose chains held 41,635 scan flip-flops, the longest taking 2,348 shift cycles (23.5 us at 100 MHz). The scan shift simulation had not run on lane-r14 when these notes were written. On release 1.0 it shifted the four chains of the lane's netlist at the traced lengths and polarities and passed, and its run on the engine had not finished, so the block's 20 chains were not shifted on that build.
 
 Power
 -----
@@ -339,24 +339,24 @@ The lanes route signals on M1 to M6, and the top routes signals on M1 to M7. M8 
 Lane abstract
 -------------
 
-The top is built on the lane's abstract and timing views, written from the routed lane of run release 1.0. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
+The top is built on the lane's abstract and timing views, written from the routed lane of run lane-r14. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
 
-.. list-table:: Lane abstract, run release 1.0
+.. list-table:: Lane abstract, run lane-r14
    :header-rows: 1
    :widths: 25 75
 
    * - Item
      - Value
    * - macro
-     - ``dq_lane``, CLASS BLOCK, 161.136 by 149.040 um
+     - ``dq_lane``, CLASS BLOCK, 161.568 by 149.580 um
    * - signal pins
      - 285 on M5 along the north edge, all 0.024 um wide and at a 0.192 um pitch within each group, and 0.084 um deep except ``core_clk``, which is 0.384 um deep
    * - pin groups, west to east
-     - centres of ``rate_`` at x = 31.644 to 45.084, ``cfg_`` at 62.556 to 73.692, ``coef_`` at 73.884 to 77.340, ``core_clk`` at 80.556, ``core_rst_n`` at 83.868, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.060 to 85.596, ``trace_`` at 101.340 to 119.772, ``cost_`` at 141.852 to 147.036
+     - centres of ``rate_`` at x = 31.644 to 45.084, ``cfg_`` at 62.748 to 73.884, ``coef_`` at 74.076 to 77.532, ``core_clk`` at 80.796, ``core_rst_n`` at 84.252, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.444 to 85.980, ``trace_`` at 101.724 to 120.156, ``cost_`` at 142.236 to 147.420
    * - supply pins
-     - ``VDD`` and ``VSS`` on M6, 28 straps each, 0.288 um wide at a 5.4 um pitch, from x = 0.432 to 160.704 um
+     - ``VDD`` and ``VSS`` on M6, 28 straps each, 0.288 um wide at a 5.4 um pitch, from x = 0.432 to 161.136 um
    * - obstructions
-     - M1 to M6 and the threshold-voltage layers over x = 0.432 to 160.704 um and y = 0.175 um to the north edge
+     - M1 to M6 and the threshold-voltage layers over x = 0.391 to 161.136 um and y = 0.103 um to the north edge
    * - timing views
      - ``dq_lane_SS``, ``dq_lane_TT`` and ``dq_lane_FF``, written with propagated clocks and without derates, which the top applies to the lane's arcs
    * - port budget

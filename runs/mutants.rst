@@ -53,3 +53,10 @@ Bit   State 0, entries 0 and 1, lanes     Compares caught of 18, lanes 0 to 3
 ====  ==================================  ======================================
 
 With bit 11 of that compare forced to 0 in lane 0, ``small_levels`` fails (decision 0, tag 0: got 0000000f50, expected 0000000e07), and it passes on the unchanged RTL. The default draw gives the same counts as before at both levels. 71 of the 216 cases stay uncaught. At bits 12 and 13 of state 0, entries 0 and 1, and of state 2, entries 1 and 2, an SMT check of the compare alone shows no change while both candidates share the predecessor cost, and only the subblock-restore case is left open, which no random unit reached. The same pair under Q1 (state 1, entries 0 and 1, and state 3, entries 1 and 2) was caught at no bit, although the SMT check finds bit-11 operands for it, and none of 1,200 random small-coefficient units in the model changed an output there. The gate-level simulation was not run with the new scenario outside sign-off. The bench now holds 12 runs, the most that sign-off takes, so a further scenario must join an existing run.
+
+Default draw on 8455a4a
+-----------------------
+
+The mended level FIFO and level-flag contexts change the RTL that the draw reads. ``signoff run --only lock,design,bench,coverage,mutants`` on 8455a4a caught 27 of 30 and 19 of 20 at the engine, and 27 of 30 and 14 of 20 at the lane. The lane's survivors are those listed above. At the engine the ``lvl_data`` reset bit, the level FIFO's clear in the release state and bit 14 of the compare's ``b & c`` term survive as before, and there is one new control survivor:
+
+- Engine control, ``offer_stored`` set to 1 in the branch that offers a held start beat after an entropy reset (``rtl/dq_level_fifo.sv``, the branch that clears ``held`` when ``present``). ``held`` is set only by a load that pops an entry, and the same load sets ``offer_stored``. The one branch that clears ``offer_stored`` and leaves ``held`` set is a hold with ``lvl_ready`` high, and a hold can meet a held beat only in the clearing handshake after a core reset, whose clear resets both before the hold ends. ``offer_stored`` is therefore already 1 whenever the branch runs, and no input can expose the mutant.
