@@ -19,10 +19,10 @@ LANE_RTL = $(filter-out rtl/dq_lane_pipe.sv,$(sort $(wildcard rtl/dq_lane*.sv)))
 ENGINE_RTL = $(sort $(wildcard rtl/*.sv))
 
 # lane floorplan
-LANE_UTILIZATION := 0.570
+LANE_UTILIZATION := 0.550
 HOLD_BUFFERS_PER_INPUT := 5
-# growth from the scan netlist to the placed lane, measured on the first placement
-PLACE_GROWTH := 0.13
+# growth from global placement to the placed lane, measured on lane-r15 (50.5 % to 54.8 %)
+PLACE_GROWTH := 0.09
 LANE_CHANNEL := 8.016
 TOP_CHANNEL := 18
 SRAM_CHANNEL := 8

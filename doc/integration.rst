@@ -306,9 +306,9 @@ The static drop is computed for an assumed bump grid, which chip integration mus
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the 38.1 mW of the lane's workload run, which gives 181.6 mW for the engine in the sign-off's power check of release 1.0.
+The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the power of its own workload run in sign-off, which is 38.2 mW on lane-r14 (38.1 mW on release 1.0). With the lane of release 1.0, the sign-off's power check of the top gave 181.6 mW for the engine.
 
-.. list-table:: Static drop per rail, run release 1.0
+.. list-table:: Static drop per rail, lane of run lane-r14, top grid of run release 1.0
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -318,18 +318,18 @@ The static drop limit is 2 % of the 0.7 V supply on each rail, shared between th
      - VSS
    * - inside a lane, from its M6 pins
      - 0.5 % (3.5 mV)
-     - 0.330 % (2.31 mV)
-     - 0.356 % (2.49 mV)
+     - 0.307 % (2.15 mV)
+     - 0.326 % (2.28 mV)
    * - top grid, from the bumps to the lane pins and the top's cells
      - 1.5 % (10.5 mV)
      - 0.87 % (6.08 mV)
      - 0.78 % (5.44 mV)
    * - total
      - 2.0 % (14.0 mV)
-     - 1.20 % (8.39 mV)
-     - 1.13 % (7.93 mV)
+     - not yet measured
+     - not yet measured
 
-The figures come from the sign-off's static drop check of each level on the routed databases of release 1.0, fed at all 131 VDD and 145 VSS bumps at the top and at the lane's M6 pins inside the lane. The total adds the worst point of each level, although the two do not coincide. The top's worst points are a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS). At the top the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
+The figures come from the sign-off's static drop check of each level, on the routed lane of lane-r14 fed at its M6 pins, and on the routed top of release 1.0 fed at all 131 VDD and 145 VSS bumps. The lane's worst points are the SRAM ``u_queue/u_coef0/u_ram`` at (8.8, 21.7) um (VDD) and the SRAM clock buffer ``core_clk_sram_1`` between the two coefficient SRAMs at (19.9, 42.1) um (VSS). The total adds the worst point of each level, although the two do not coincide, so it needs the top grid's figures of the same build and is given once engine-r14 has been analysed. On release 1.0 the totals were 1.20 % (8.39 mV) on VDD and 1.13 % (7.93 mV) on VSS. The top's worst points on release 1.0 were a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS), and the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS at the top. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
 
 Layers over the block
 ---------------------
@@ -443,11 +443,13 @@ NAME stands for ``dq_lane`` or ``dq_engine``. The engine's GDS holds the lane's 
 Open items
 ----------
 
-Sign-off gives ``dq_engine`` FAIL and ``dq_lane`` OPEN on release 1.0. The items below are open on that build, with its figures. Most of them stand in the sign-off pending list. The top's hold misses, the two routing violations at the ``core_clk`` pin and the unlisted crossings are new in release 1.0 and are not yet in that list. The list also still holds a row for the engine's DRC deck, although the deck found no error beyond those of a stock block on this build. These make the engine's verdict FAIL rather than OPEN.
+Sign-off gives ``dq_lane`` FAIL on lane-r14, on its area goal alone, and gave ``dq_engine`` FAIL on release 1.0. The lane rows below are those of lane-r14, and the top and engine rows are those of release 1.0.
 
-Both levels pass the bench, coverage, mutants, gate simulation, equivalence, placement, macro, grid, power, static drop, DRC and LVS checks of sign-off. The DRC deck ran on 51 of the lane's 255 windows and on 456 of the engine's 2,278 windows. The own clock check of the lane alone was not run on release 1.0. In the engine's flat check no lane clock pin is over 60 ps (the worst is 59.4 ps at SS), and the lane's own sign-off clock check passes with 42.8 ps.
+On lane-r14 the lane passes 26 checks of sign-off, among them slack (setup +11.0 ps at SS, hold +6.7 ps at FF), electrical (no pin over the data slew limit, the worst 88.0 ps at SS), clocks (the worst clock pin 44.6 ps at TT), power, static drop, routing, DRC and LVS. The DRC deck ran on 51 of the lane's 255 windows. The goals check fails because the routed lane measures 161.568 by 149.580 um, 0.432 um wider and 0.540 um taller than the lane of release 1.0, which is 24,167 um2 against the 24,100 um2 of the lane's limits. No row of the sign-off pending list covers it, so the verdict is FAIL rather than OPEN. The project's clock wire check finds three lane trunk segments below M5 longer than 2 um.
 
-.. list-table:: Open items, run release 1.0
+On release 1.0 most of the top's items stood in the sign-off pending list of that commit. The top's hold misses, the two routing violations at the ``core_clk`` pin and the unlisted crossings were new in release 1.0 and were not in that list, and the list still held a row for the engine's DRC deck, although the deck found no error beyond those of a stock block on that build. These made the engine's verdict FAIL rather than OPEN. The top passed the bench, coverage, mutants, gate simulation, equivalence, placement, macro, grid, power, static drop, DRC and LVS checks of sign-off, and its DRC deck ran on 456 of the engine's 2,278 windows. In the engine's flat check of release 1.0 no lane clock pin was over 60 ps (the worst was 59.4 ps at SS).
+
+.. list-table:: Open items, lane of run lane-r14, top and engine of run release 1.0
    :header-rows: 1
    :widths: 20 10 50 20
 
@@ -455,17 +457,13 @@ Both levels pass the bench, coverage, mutants, gate simulation, equivalence, pla
      - Level
      - Figure
      - Limit
-   * - setup slack
+   * - die area
      - lane
-     - -116.6 ps at SS on 3,139 of 19,697 endpoints, inside the add-compare-select loop (``u_acs/select_q[24]_reg`` to ``u_context/column_border_q[110]_reg``)
-     - 0
-   * - data slew
-     - lane
-     - 126 pins over the limit at SS (40 at TT, 28 at FF), worst 377.5 ps at ``u_rate/_27314_/A``
-     - 90 ps
+     - 24,167 um2 (161.568 by 149.580 um)
+     - 24,100 um2
    * - trunk layers
      - lane
-     - 17 trunk segments below M5 longer than 2 um, worst 4.39 um on M4 (``core_clk_tap_1_1_5_net``)
+     - 3 trunk segments below M5 longer than 2 um, worst 2.54 um on M4 (``core_clk_tap_2_2_2_net``)
      - pin access only
    * - setup slack
      - top

@@ -47,7 +47,7 @@ The channel height s is set from the wires that cross the cut east of the inner 
 
 A lane stores the rate table (208 slots of 16 bits, 3,328 bits), the level stores of the four states (159 values of 4 bits each, 2,544 bits), the per-state cost, budget, subblock map and zero-subblock terms, and the pipelines, about 9,150 flip-flops in all. The plan's first estimate counted the stored bits alone, about 4,000 um2 of cells, and gave w = 104 um, h = 92 um, c = 8 um and s = 18 um in a box of 440 by 220 um. The first synthesis gives about 9,100 um2 of cells a lane, because the selection logic around the stored bits is as large as the bits themselves, so the lane is sized from that netlist.
 
-The lane is sized by the utilization measure below, from the scan-inserted netlist with an allowance of 5 hold buffers for each SRAM input and 13 % growth from the netlist to the placed lane, which the first placement measured. With the four SRAMs (16.72 by 42.0 um each, 2,752 um2 of cells together) and the lane netlist of 73,643 cells, sizing at 55 % gave w = 161.1 um and h = 149.0 um. That outline is held: the carry-save compare of the add-compare-select and the last position's level-flag contexts added cells, so the lane is now sized at 57.0 %, which keeps w and h and places the lane within the 55 +- 2 % that the floorplan check holds. With c = 8.016 um (so that the lanes' M5 pins stay on the top's tracks), W = 4w + 3c = 668.6 um, and h = W/4 - s gives s = 18.1 um. The bounding box is 668.6 by 334.3 um and the notch 334.3 by 167.1 um. The figures of each placement stand in the runs records.
+The lane is sized by the utilization measure below, from the scan-inserted netlist with an allowance of 5 hold buffers for each SRAM input and the growth from global placement to the placed lane. The first placement measured 13 % growth, and sizing at 55 % with it gave w = 161.1 um and h = 149.0 um. That outline is held. The current flow grows the lane by 9 % (50.5 % at global placement and 54.8 % placed on lane-r15), and at 55 % with that growth the current netlist (77,021 cells, 10,448 um2) keeps w and h. With c = 8.016 um (so that the lanes' M5 pins stay on the top's tracks), W = 4w + 3c = 668.6 um, and h = W/4 - s gives s = 18.1 um. The bounding box is 668.6 by 334.3 um and the notch 334.3 by 167.1 um. The figures of each placement stand in the runs records.
 
 Utilization in a lane is measured as standard-cell area (taps included, fill excluded) over the core area less the SRAM footprints, on the placed lane before the clock tree. Sign-off's own figure, which counts the SRAMs, is reported beside it.
 
