@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are read from lane-r14, the lane of the clean build of commit 22fadf0, which routes the lane and then the top from a clean checkout. The top's figures and the flat figures across the hierarchy are still those of the release build of commit 9be0e75, run release 1.0, and are replaced once the top of the same clean build, engine-r14, is complete. Each table names its run, and the text says where a figure could not be read. On release 1.0 the block is not signed off, and its open items are listed at the end of these notes.
+``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are read from lane-r14, the lane of the clean build of commit 6b18f1e, which routes the lane and then the top from a clean checkout. The top's figures and the flat figures across the hierarchy are still those of the release build of commit 9be0e75, run release 1.0, and are replaced once the top of the same clean build, engine-r14, is complete. Each table names its run, and the text says where a figure could not be read. On release 1.0 the block is not signed off, and its open items are listed at the end of these notes.
 
 Outline
 -------
@@ -120,7 +120,7 @@ The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_
 
 The top's own registers hang from a tree of their own, a middle buffer and five levels of halves down to 32 taps, with a leaf level from the tree builder below. The top's clock gates are ICGx2_ASAP7_75t_R, and each is copied for every 50 um square that holds its registers. The 52 gate cells hang from a second tree, a middle buffer and four levels of halves. Each tree leaves the trunk through a BUFx16f of its own at the trunk buffer whose arrival brings the tree nearest the lanes' registers. Each top SRAM has a BUFx12f leaf buffer of its own at its clock pin, driven from the input of the register tap nearest to it. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, with a copy of the buffer at each part. After the tree, BUFx12f trim buffers are added round by round at the root of each register tap, gate copy and SRAM leaf whose sinks arrive more than half a buffer early against a target above the lanes' registers, and ahead of the tap of each lane that arrives early. This puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer at the row point nearest its pin and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port. The flow builds every clock tree from SLVT buffers.
 
-Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid. In lane-r14, 80 BUFx16f taps below the grid drive 688 ICGx5_ASAP7_75t_SL gate copies and 19 BUFx16f (one for each SRAM and 15 for the ungated registers), and every register and SRAM of the lane is exactly seven cells below the lane pin.
+Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid. In lane-r14, 75 BUFx16f taps below the grid drive 667 ICGx5_ASAP7_75t_SL gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers), and every register and SRAM of the lane is exactly seven cells below the lane pin.
 
 Insertion is measured flat from each clock port to the clock pins of all registers and SRAMs, through the lanes. The limits are 595 ps of insertion, 100 ps of skew and 60 ps of slew at any clock pin.
 
@@ -159,7 +159,7 @@ Insertion is measured flat from each clock port to the clock pins of all registe
 
 The figures come from the project's flat clock check, which times the engine with every lane linked to its own netlist and parasitics and walks the trees at each corner in both modes. The two modes give the same figures. The latest ``core_clk`` sinks are lane registers and the earliest is a register of the top (``u_lane_pipe/cost_stage0[107]_reg``).
 
-The lane's tree takes 163.1 to 209.9 ps at SS and 114.1 to 144.6 ps at FF from its clock pin to a rising edge at the registers, as the Liberty views of lane-r14 state. In the flat check of release 1.0, the lane registers sat at 404.5 to 455.9 ps at SS and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew was set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
+The lane's tree takes 164.5 to 214.0 ps at SS and 115.1 to 146.7 ps at FF from its clock pin to a rising edge at the registers, as the Liberty views of lane-r14 state. In the flat check of release 1.0, the lane registers sat at 404.5 to 455.9 ps at SS and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew was set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
 
 Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and M6 in the lanes, with lower layers only at pin access (segments of at most 2 um). The table gives the clock wire by layer from the project's clock wire report, which also comes with the hand-off views.
 
@@ -175,28 +175,28 @@ Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and
    * - M2
      - 129.4
      - 3,785.7
-     - 13.3
-     - 7,848.9
+     - 15.5
+     - 7,808.5
    * - M3
      - 177.0
      - 4,243.3
-     - 143.0
-     - 7,648.8
+     - 137.9
+     - 7,549.3
    * - M4
      - 140.5
      - 444.1
-     - 154.0
-     - 2,620.7
+     - 146.2
+     - 2,584.2
    * - M5
      - 147.3
      - 93.9
-     - 2,985.1
-     - 26.2
+     - 2,771.9
+     - 72.0
    * - M6
      - 3,778.6
      - 3.8
-     - 1,358.7
-     - 93.7
+     - 1,404.3
+     - 41.1
    * - M7
      - 2,817.9
      - 0.0
@@ -205,10 +205,10 @@ Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and
    * - total
      - 7,190.7
      - 8,570.9
-     - 4,654.2
-     - 18,238.4
+     - 4,475.9
+     - 18,055.1
 
-The top of release 1.0 has 263 trunk and 461 leaf clock nets, and the lane of lane-r14 has 105 and 707. At both levels some trunk segments longer than 2 um still run below the trunk layers (in lane-r14, three segments on M4 of 2.09 to 2.54 um), and they are listed under Open items.
+The top of release 1.0 has 263 trunk and 461 leaf clock nets, and the lane of lane-r14 has 100 and 687. At both levels some trunk segments longer than 2 um still run below the trunk layers (in lane-r14 one segment, 2.78 um on M2), and they are listed under Open items.
 
 Resets
 ------
@@ -306,9 +306,9 @@ The static drop is computed for an assumed bump grid, which chip integration mus
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the power of its own workload run in sign-off, which is 38.2 mW on lane-r14 (38.1 mW on release 1.0). With the lane of release 1.0, the sign-off's power check of the top gave 181.6 mW for the engine.
+The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the power of its own workload run in sign-off, which was 38.1 mW on release 1.0. The lane's sign-off on lane-r14 had not finished when these notes were written, so its power is not given here. With the lane of release 1.0, the sign-off's power check of the top gave 181.6 mW for the engine.
 
-.. list-table:: Static drop per rail, lane of run lane-r14, top grid of run release 1.0
+.. list-table:: Static drop per rail, top grid of run release 1.0
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -318,8 +318,8 @@ The static drop limit is 2 % of the 0.7 V supply on each rail, shared between th
      - VSS
    * - inside a lane, from its M6 pins
      - 0.5 % (3.5 mV)
-     - 0.307 % (2.15 mV)
-     - 0.326 % (2.28 mV)
+     - not yet measured
+     - not yet measured
    * - top grid, from the bumps to the lane pins and the top's cells
      - 1.5 % (10.5 mV)
      - 0.87 % (6.08 mV)
@@ -329,7 +329,7 @@ The static drop limit is 2 % of the 0.7 V supply on each rail, shared between th
      - not yet measured
      - not yet measured
 
-The figures come from the sign-off's static drop check of each level, on the routed lane of lane-r14 fed at its M6 pins, and on the routed top of release 1.0 fed at all 131 VDD and 145 VSS bumps. The lane's worst points are the SRAM ``u_queue/u_coef0/u_ram`` at (8.8, 21.7) um (VDD) and the SRAM clock buffer ``core_clk_sram_1`` between the two coefficient SRAMs at (19.9, 42.1) um (VSS). The total adds the worst point of each level, although the two do not coincide, so it needs the top grid's figures of the same build and is given once engine-r14 has been analysed. On release 1.0 the totals were 1.20 % (8.39 mV) on VDD and 1.13 % (7.93 mV) on VSS. The top's worst points on release 1.0 were a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS), and the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS at the top. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
+The figures come from the sign-off's static drop check of each level, on the routed lane fed at its M6 pins and on the routed top fed at all 131 VDD and 145 VSS bumps. The drop inside the lane of lane-r14 is read by the lane's sign-off, which had not finished when these notes were written. The total adds the worst point of each level, although the two do not coincide, so it is given once both levels of the same build have been analysed. On release 1.0 the lane read 0.330 % (2.31 mV) on VDD and 0.356 % (2.49 mV) on VSS, and the totals were 1.20 % (8.39 mV) on VDD and 1.13 % (7.93 mV) on VSS. The top's worst points on release 1.0 were a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS), and the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS at the top. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
 
 Layers over the block
 ---------------------
@@ -348,15 +348,15 @@ The top is built on the lane's abstract and timing views, written from the route
    * - Item
      - Value
    * - macro
-     - ``dq_lane``, CLASS BLOCK, 161.568 by 149.580 um
+     - ``dq_lane``, CLASS BLOCK, 161.136 by 149.040 um
    * - signal pins
      - 285 on M5 along the north edge, all 0.024 um wide and at a 0.192 um pitch within each group, and 0.084 um deep except ``core_clk``, which is 0.384 um deep
    * - pin groups, west to east
-     - centres of ``rate_`` at x = 31.644 to 45.084, ``cfg_`` at 62.748 to 73.884, ``coef_`` at 74.076 to 77.532, ``core_clk`` at 80.796, ``core_rst_n`` at 84.252, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.444 to 85.980, ``trace_`` at 101.724 to 120.156, ``cost_`` at 142.236 to 147.420
+     - centres of ``rate_`` at x = 31.644 to 45.084, ``cfg_`` at 62.556 to 73.692, ``coef_`` at 73.884 to 77.340, ``core_clk`` at 80.556, ``core_rst_n`` at 83.868, ``scan_en``, ``scan_in`` and ``scan_out`` at 84.060 to 85.596, ``trace_`` at 101.340 to 119.772, ``cost_`` at 141.852 to 147.036
    * - supply pins
-     - ``VDD`` and ``VSS`` on M6, 28 straps each, 0.288 um wide at a 5.4 um pitch, from x = 0.432 to 161.136 um
+     - ``VDD`` and ``VSS`` on M6, 28 straps each, 0.288 um wide at a 5.4 um pitch, from x = 0.432 to 160.704 um
    * - obstructions
-     - M1 to M6 and the threshold-voltage layers over x = 0.391 to 161.136 um and y = 0.103 um to the north edge
+     - M1 to M6 and the threshold-voltage layers over x = 0.349 to 160.704 um and y = 0.175 um to the north edge
    * - timing views
      - ``dq_lane_SS``, ``dq_lane_TT`` and ``dq_lane_FF``, written with propagated clocks and without derates, which the top applies to the lane's arcs
    * - port budget
@@ -443,9 +443,7 @@ NAME stands for ``dq_lane`` or ``dq_engine``. The engine's GDS holds the lane's 
 Open items
 ----------
 
-Sign-off gives ``dq_lane`` FAIL on lane-r14, on its area goal alone, and gave ``dq_engine`` FAIL on release 1.0. The lane rows below are those of lane-r14, and the top and engine rows are those of release 1.0.
-
-On lane-r14 the lane passes 26 checks of sign-off, among them slack (setup +11.0 ps at SS, hold +6.7 ps at FF), electrical (no pin over the data slew limit, the worst 88.0 ps at SS), clocks (the worst clock pin 44.6 ps at TT), power, static drop, routing, DRC and LVS. The DRC deck ran on 51 of the lane's 255 windows. The goals check fails because the routed lane measures 161.568 by 149.580 um, 0.432 um wider and 0.540 um taller than the lane of release 1.0, which is 24,167 um2 against the 24,100 um2 of the lane's limits. No row of the sign-off pending list covers it, so the verdict is FAIL rather than OPEN. The project's clock wire check finds three lane trunk segments below M5 longer than 2 um.
+Sign-off gave ``dq_engine`` FAIL on release 1.0. The lane's sign-off on lane-r14 had not finished when these notes were written, so its verdict and figures are not given here. The lane row below comes from the project's clock wire check on the final database of lane-r14, and the top and engine rows are those of release 1.0. The clock wire check finds one lane trunk segment below M5 longer than 2 um.
 
 On release 1.0 most of the top's items stood in the sign-off pending list of that commit. The top's hold misses, the two routing violations at the ``core_clk`` pin and the unlisted crossings were new in release 1.0 and were not in that list, and the list still held a row for the engine's DRC deck, although the deck found no error beyond those of a stock block on that build. These made the engine's verdict FAIL rather than OPEN. The top passed the bench, coverage, mutants, gate simulation, equivalence, placement, macro, grid, power, static drop, DRC and LVS checks of sign-off, and its DRC deck ran on 456 of the engine's 2,278 windows. In the engine's flat check of release 1.0 no lane clock pin was over 60 ps (the worst was 59.4 ps at SS).
 
@@ -457,13 +455,9 @@ On release 1.0 most of the top's items stood in the sign-off pending list of tha
      - Level
      - Figure
      - Limit
-   * - die area
-     - lane
-     - 24,167 um2 (161.568 by 149.580 um)
-     - 24,100 um2
    * - trunk layers
      - lane
-     - 3 trunk segments below M5 longer than 2 um, worst 2.54 um on M4 (``core_clk_tap_2_2_2_net``)
+     - 1 trunk segment below M5 longer than 2 um, 2.78 um on M2 (``core_clk_cell_0_2_net``)
      - pin access only
    * - setup slack
      - top

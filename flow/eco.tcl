@@ -206,11 +206,20 @@ if {$::env(ECO_REPAIR) eq "slew"} {
 
   # electrical repair
   # the weak drivers that cross the sram channel only show their slew on the
-  # routed wires. Buffered nets are estimated from their steiner trees, since
-  # the global routes read back from the routed database do not reach every pin
-  # (RSZ-0074), so the repair runs only where the extracted wires break a limit
+  # routed wires. Their drivers are sized first, since buffers that
+  # repair_design put on 44 nets of u_context cost the add-compare-select loop
+  # 12 ps on lane-r15. Buffered nets are estimated from their steiner trees,
+  # since the global routes read back from the routed database do not reach
+  # every pin (RSZ-0074), so buffering runs only where sizing leaves a net over
   set extracted_slew [sta::max_slew_violation_count]
   puts "slew violations on the extracted wires $extracted_slew"
+  if {$extracted_slew > 0} {
+    source $::env(FLOW_DIR)/eco_sizing.tcl
+    puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
+    set extracted_slew [sta::max_slew_violation_count]
+    puts "slew violations after sizing $extracted_slew"
+    report_worst_slack -max -digits 3
+  }
   if {$extracted_slew > 0} {
     est::set_parasitics_src placement
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization 95
