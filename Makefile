@@ -193,7 +193,7 @@ ECO_REPAIR_ITERATIONS ?= 10
 ECO_REPAIR_SEQUENCE ?= sizeup,vt_swap,swap
 ECO_SETTINGS := ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_ITERATIONS=$(ECO_REPAIR_ITERATIONS) ECO_REPAIR_SEQUENCE=$(ECO_REPAIR_SEQUENCE)
 LANE_ECO := $(LANE_DETAIL) $(ECO_SETTINGS) ECO_REPAIR=timing
-lane-eco: $(LANE)/5_3_eco.odb
+lane-eco: $(LANE)/5_4_eco.odb
 
 $(LANE)/5_3_eco.hash: $(LANE)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(LANE)/5_2_route.odb $(LANE)/5_route_drc.rpt flow/eco.tcl flow/eco_sizing.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ECO)
@@ -202,11 +202,23 @@ $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.hash
 	BUILD=$(LANE) $(LANE_ECO) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_extract.log
 	BUILD=$(LANE) $(LANE_ECO) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_3_eco.log
 
-$(LANE)/6_final.hash: $(LANE)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_3_eco.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- FINAL_SOURCE=5_3_eco
+# a second pass repairs setup on the extracted wires of the first pass's
+# buffers, which the first pass timed on their steiner estimates: on lane-r15
+# the first pass read +0.004 ns, and its extracted lane -0.008 ns
+LANE_ECO2 := $(LANE_ECO) ECO_SOURCE=5_3_eco ECO_SOURCE_DRC=5_3_eco_drc ECO_STAGE=5_4_eco ECO_NAME=eco2
+
+$(LANE)/5_4_eco.hash: $(LANE)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_3_eco.odb $(LANE)/5_3_eco_drc.rpt flow/eco.tcl flow/eco_sizing.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- $(LANE_ECO2)
+
+$(LANE)/5_4_eco.odb: $(LANE)/5_4_eco.hash
+	BUILD=$(LANE) $(LANE_ECO2) ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_4_extract.log
+	BUILD=$(LANE) $(LANE_ECO2) THREADS=$(REPAIR_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/5_4_eco.log
+
+$(LANE)/6_final.hash: $(LANE)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_4_eco.odb flow/final.tcl flow/checks.tcl flow/stage.tcl $(LOAD) constraints/dq_lane.sdc -- FINAL_SOURCE=5_4_eco
 
 $(LANE)/6_final.odb: $(LANE)/6_final.hash
-	BUILD=$(LANE) SDC=constraints/dq_lane.sdc FINAL_SOURCE=5_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
+	BUILD=$(LANE) SDC=constraints/dq_lane.sdc FINAL_SOURCE=5_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LANE)/6_final.log
 
 # gds from the final def and the kit's cell layouts; the sram model has no layout
 ASAP7 := $(FLOW_HOME)/platforms/asap7

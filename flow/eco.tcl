@@ -2,20 +2,26 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/stage.tcl
 
+# a pass reads ECO_SOURCE and writes ECO_STAGE, with reports named ECO_NAME
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route"}]
+set eco_source_drc [expr {[info exists ::env(ECO_SOURCE_DRC)] ? $::env(ECO_SOURCE_DRC) : "5_route_drc"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+
 # extraction rewrites the wires that it reads and drops the router's patches,
 # so the routed database is extracted in a session of its own (ECO_EXTRACT=1)
 # that writes only the spef
 if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
-  open_stage 5_2_route.odb
+  open_stage $eco_source.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/5_2_route.spef
+  write_spef $out/$eco_source.spef
   exit
 }
 
 # routed parasitics, read ahead of the SDC
 # no parasitics source is set for the setup repair, so a resized cell keeps
 # the extracted wires of its nets
-open_stage 5_2_route.odb $out/5_2_route.spef
+open_stage $eco_source.odb $out/$eco_source.spef
 set block [ord::get_db_block]
 
 proc slvt_share {block} {
@@ -150,8 +156,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 puts "slew violations [sta::max_slew_violation_count]"
 puts "slvt share [slvt_share $block]"
-stage_report eco_start
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_start_electrical.rpt
+stage_report ${eco_name}_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${eco_name}_start_electrical.rpt
 
 # cells and pins as routed
 remove_fillers
@@ -170,13 +176,13 @@ global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "slew"} {
   source $::env(FLOW_DIR)/eco_sizing.tcl
   puts "slew violations on the extracted wires [sta::max_slew_violation_count]"
-  puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
+  puts "drivers sized [size_slew_drivers $block $out/${eco_name}_sizing.rpt 4]"
   puts "slew violations after sizing [sta::max_slew_violation_count]"
   # a driver at its largest size still left two pins over the limit on
   # engine-r12: the port buffers of dec_data[35] and dec_data[37], at the end
   # of 81 um of M3 down the channel between lanes 1 and 2 behind a BUFx24
   # (103.4 and 91.6 ps at SS), so a repeater halves each such wire
-  puts "repeaters added [repeat_slew_pins $block $out/eco_repeaters.rpt $::env(ECO_REPEATER)]"
+  puts "repeaters added [repeat_slew_pins $block $out/${eco_name}_repeaters.rpt $::env(ECO_REPEATER)]"
   report_worst_slack -max -digits 3
 
   # hold repair within the margin
@@ -206,16 +212,15 @@ if {$::env(ECO_REPAIR) eq "slew"} {
 
   # electrical repair
   # the weak drivers that cross the sram channel only show their slew on the
-  # routed wires. Their drivers are sized first, since buffers that
-  # repair_design put on 44 nets of u_context cost the add-compare-select loop
-  # 12 ps on lane-r15. Buffered nets are estimated from their steiner trees,
-  # since the global routes read back from the routed database do not reach
-  # every pin (RSZ-0074), so buffering runs only where sizing leaves a net over
+  # routed wires. Their drivers are sized first. Buffered nets are estimated
+  # from their steiner trees, since the global routes read back from the routed
+  # database do not reach every pin (RSZ-0074), so buffering runs only where
+  # sizing leaves a net over
   set extracted_slew [sta::max_slew_violation_count]
   puts "slew violations on the extracted wires $extracted_slew"
   if {$extracted_slew > 0} {
     source $::env(FLOW_DIR)/eco_sizing.tcl
-    puts "drivers sized [size_slew_drivers $block $out/eco_sizing.rpt 4]"
+    puts "drivers sized [size_slew_drivers $block $out/${eco_name}_sizing.rpt 4]"
     set extracted_slew [sta::max_slew_violation_count]
     puts "slew violations after sizing $extracted_slew"
     report_worst_slack -max -digits 3
@@ -277,7 +282,7 @@ puts "eco nets to route $changed"
 # their guides. A supply net in a violation is the grid's, which the router
 # does not route: it keeps its straps and rails, and the signal net beside it
 # is routed again (VSS against a net of u_lane_pipe on M3 on engine-r9)
-set file [open $out/5_route_drc.rpt]
+set file [open $out/$eco_source_drc.rpt]
 set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
 close $file
 set violated 0
@@ -306,7 +311,7 @@ foreach name $names {
 puts "nets of the route's violations [llength $names], supply nets kept $supplies, routed again $violated"
 
 set congestion [expr {$::env(ROUTE_ACCEPT_OVERFLOW) ? {-allow_congestion} : {}}]
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt {*}$congestion
+global_route -end_incremental -congestion_report_file $out/${eco_name}_congestion.rpt {*}$congestion
 
 # a database with no changed net and no violation is kept as routed
 set violations 0
@@ -341,7 +346,7 @@ if {$changed + $violated == 0} {
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
     utl::teeStringBegin
-    set failed [catch {detailed_route -no_pin_access -output_drc $out/5_3_eco_drc.rpt \
+    set failed [catch {detailed_route -no_pin_access -output_drc $out/${eco_stage}_drc.rpt \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
     set log [utl::teeStringEnd]
     puts "detailed route attempt $attempt took [expr {([clock seconds] - $start) / 60}] min"
@@ -375,13 +380,13 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 puts "slew violations [sta::max_slew_violation_count]"
 puts "slvt share [slvt_share $block]"
-stage_report eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
+stage_report $eco_name
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${eco_name}_electrical.rpt
 report_design_area
 global_connect
 check_supplies
-finish_checks $out/eco_checks.rpt
-write_db $out/5_3_eco.odb
+finish_checks $out/${eco_name}_checks.rpt
+write_db $out/$eco_stage.odb
 if {$violations > 0} {
-  utl::warn FLW 69 "$violations routing violations remain, see $out/5_3_eco_drc.rpt"
+  utl::warn FLW 69 "$violations routing violations remain, see $out/${eco_stage}_drc.rpt"
 }
