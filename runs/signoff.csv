@@ -20,15 +20,15 @@ dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525
 dq_lane,bench_unit_cycles,258.26
-dq_lane,cell_area_um2,11624.9
+dq_lane,cell_area_um2,11779.3
 dq_lane,core_area_um2,23713.8
 dq_lane,die_area_um2,24015.7
 dq_lane,excepted_endpoints,8
 dq_lane,exceptions,4
-dq_lane,hold_slack_ns,0.008231
+dq_lane,hold_slack_ns,0.006309
 dq_lane,period_ns,1.25
-dq_lane,power_mw,38.1836
-dq_lane,setup_slack_ns,0.015323
-dq_lane,synth_cells,76261
-dq_lane,timed_endpoints,39624
-dq_lane,wire_length_um,488811
+dq_lane,power_mw,38.1536
+dq_lane,setup_slack_ns,0.002392
+dq_lane,synth_cells,77021
+dq_lane,timed_endpoints,40058
+dq_lane,wire_length_um,496078
