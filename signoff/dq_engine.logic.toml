@@ -25,8 +25,8 @@ stages = 3
 reason = "the entropy side's reset request and clear acknowledge to the core sequencer"
 
 # level fifo pointers
-# synthesis merges the top Gray bit with the top bit of the binary count, so that
-# register is named too, and each synchronizer is cleared by the handshake
+# synthesis merges the write side's top Gray bit with the top bit of its binary
+# count, so that register is named too, and each synchronizer is cleared by the handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_level_fifo.write_gray[*]_reg", "u_level_fifo.write_bin[3]_reg"]
@@ -36,7 +36,7 @@ reason = "Gray write pointer into the entropy domain, held clear while the entro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_level_fifo.done_gray[*]_reg", "u_level_fifo.done_bin[3]_reg"]
+from = ["u_level_fifo.done_gray[*]_reg"]
 stages = 3
 gated_by = ["u_reset.state[*]_reg", "u_reset.fifo_clear_reg"]
 reason = "Gray pointer of accepted entries into the core domain, cleared in the CLEAR state of the core sequencer after a core reset"
