@@ -1,16 +1,16 @@
 Integration notes
 =================
 
-``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are read from lane-r14, the lane of the clean build of commit 6b18f1e, which routes the lane and then the top from a clean checkout. The top's figures and the flat figures across the hierarchy are still those of the release build of commit 9be0e75, run release 1.0, and are replaced once the top of the same clean build, engine-r14, is complete. Each table names its run, and the text says where a figure could not be read. On release 1.0 the block is not signed off, and its open items are listed at the end of these notes.
+``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are those of lane-e5, the lane that is handed over. It is the lane of commit 8d8faed, routed from a clean checkout and closed by both passes of its ECO. The top's outline, pins, clock trees, clock wire, scan chains, supply pins and bump grid, and the flat timing and clock figures across the hierarchy, are those of engine-r15, the top built on that lane. The hand-off sizes and the layout picture are of the same build. Each table names its run, and the text says where a figure could not be read. Sign-off passes lane-e5 and engine-r15, but the block is not signed off, because the project's clock wire check fails at both levels and the scan shift simulation of the engine had not finished. The open items are listed at the end of these notes.
 
 Outline
 -------
 
-.. image:: ../runs/dq_engine_units.png
+.. image:: ../runs/dq_engine_r15_units.png
 
-The picture shows release 1.0 with one colour for each lane and one for each unit of the top. The SRAMs and lanes are outlined, and the top's clock trunks are drawn over the cells.
+The picture shows engine-r15 with one colour for each lane and one for each unit of the top. The SRAMs and lanes are outlined, and the top's clock trunks are drawn over the cells.
 
-.. list-table:: Outline, run release 1.0
+.. list-table:: Outline, run engine-r15
    :header-rows: 1
    :widths: 25 75
 
@@ -42,7 +42,7 @@ Pins
 
 Every signal pin sits on the edge of the outline with its shape reaching the boundary. Each pin is centred on a routing track of its layer and is 0.384 um deep. The data pins are one minimum width wide (0.024 um on M4 and M5, 0.032 um on M7), and the two clock pins are three minimum widths wide (0.072 um on M5, 0.096 um on M7). Buses are placed in index order, and each group keeps one pitch.
 
-.. list-table:: Signal pins, run release 1.0
+.. list-table:: Signal pins, run engine-r15
    :header-rows: 1
    :widths: 22 13 7 30 10 18
 
@@ -107,7 +107,7 @@ Every signal pin sits on the edge of the outline with its shape reaching the bou
      - ent
      - 750 out
 
-The positions are pin centres. The block has 242 signal pins. The minimum external delay is 0 ps on all synchronous pins. External delays count from the mean clock arrival at the block's port registers, so the block's own insertion delay is not part of them. The constraints assume a BUFx2_ASAP7_75t_R driving each input and a 5 fF load on each output. The setup of the scan ports is checked in shift mode only, because no functional path starts at ``scan_in`` or ends at ``scan_out``.
+The positions are pin centres. The block has 242 signal pins in engine-r15. The minimum external delay is 0 ps on all synchronous pins. External delays count from the mean clock arrival at the block's port registers, so the block's own insertion delay is not part of them. The constraints assume a BUFx2_ASAP7_75t_R driving each input and a 5 fF load on each output. The setup of the scan ports is checked in shift mode only, because no functional path starts at ``scan_in`` or ends at ``scan_out``.
 
 The decision pins stand at the foot of the channel between ``u_lane1`` and ``u_lane2``, on both sides of ``core_clk``, because mode decision sits across the die. The level pins are placed within 30 um of the inner corner of the L, on the two edges that face the entropy coder.
 
@@ -116,15 +116,15 @@ Clocks
 
 ``core_clk`` enters on M7 at the middle of the south edge, at the foot of the 8.016 um channel between ``u_lane1`` and ``u_lane2``. The chip's clock reaches it from the south, since the chip can route over neither the L nor the notch. ``ent_clk`` enters on M5 on the notch's south edge, 0.996 um east of the inner corner, and the entropy coder in the notch must supply it. It clocks only the entropy domain, which is the read side of the level FIFO and the level stream. The two clocks are asynchronous.
 
-The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_clk`` pin, one BUFx16f repeater halfway up the channel and a hub buffer at the channel's north end in the top channel. From the hub an arm of two BUFx16f runs west and another runs east along the top channel, and each arm end drives a BUFx8 tap beside the clock pin of each of its two lanes. Each lane pin is therefore six cells below the port, plus any trim buffer ahead of its tap.
+The top's trunk is placed by script. A BUFx16f port buffer stands at the ``core_clk`` pin, one BUFx16f repeater halfway up the channel and a hub buffer at the channel's north end in the top channel. From the hub an arm of two BUFx16f runs west and another runs east along the top channel, and each arm end drives a BUFx8 tap beside the clock pin of each of its two lanes. Each lane pin is therefore six cells below the port, plus any trim buffer ahead of its tap. In engine-r15 one trim buffer stands ahead of the taps of ``u_lane0`` and ``u_lane1`` and two ahead of those of ``u_lane2`` and ``u_lane3``, so the lane pins are seven and eight cells below the port.
 
-The top's own registers hang from a tree of their own, a middle buffer and five levels of halves down to 32 taps, with a leaf level from the tree builder below. The top's clock gates are ICGx2_ASAP7_75t_R, and each is copied for every 50 um square that holds its registers. The 52 gate cells hang from a second tree, a middle buffer and four levels of halves. Each tree leaves the trunk through a BUFx16f of its own at the trunk buffer whose arrival brings the tree nearest the lanes' registers. Each top SRAM has a BUFx12f leaf buffer of its own at its clock pin, driven from the input of the register tap nearest to it. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, with a copy of the buffer at each part. After the tree, BUFx12f trim buffers are added round by round at the root of each register tap, gate copy and SRAM leaf whose sinks arrive more than half a buffer early against a target above the lanes' registers, and ahead of the tap of each lane that arrives early. This puts the top's registers 10 to 14 cells below the port. ``ent_clk`` has a BUFx16f port buffer at the row point nearest its pin and a tree of three BUFx12f levels at the inner corner, which reaches its 102 registers four cells below the port. The flow builds every clock tree from SLVT buffers.
+The top's own registers hang from a tree of their own, a middle buffer and five levels of halves down to 32 taps, with a leaf level from the tree builder below. The top's clock gates are ICGx2_ASAP7_75t_R, and each is copied for every 50 um square that holds its registers. The gate cells (50 in engine-r15) hang from a second tree, a middle buffer and four levels of halves. Each tree leaves the trunk through a BUFx16f of its own at the trunk buffer whose arrival brings the tree nearest the lanes' registers, and in engine-r15 the register tree has a second BUFx16f on the way to its middle buffer. Each top SRAM has a BUFx12f leaf buffer of its own at its clock pin, driven from the input of the register tap nearest to it. Where the tree builder leaves a leaf buffer more than 40 um from one of its loads, the leaves on that leaf's input net are pooled and their loads parted again, with a copy of the buffer at each part. After the tree, BUFx12f trim buffers are added round by round at the root of each register tap, gate copy and SRAM leaf whose sinks arrive more than half a buffer early against a target above the lanes' registers, and ahead of the tap of each lane that arrives early. In engine-r15 the trim buffers number 200, and the top's registers are 14 to 18 cells below the port. ``ent_clk`` has a BUFx16f port buffer at the row point nearest its pin and a tree of three BUFx12f levels at the inner corner. In engine-r15 it reaches 86 of its 113 registers four cells below the port and the other 27 five cells below. The flow builds every clock tree from SLVT buffers. The tree builder also leaves load cells (``clkloadN``) on its leaf nets to even out their loads, and these are inverters and buffers of several threshold voltages whose outputs are left open (333 on ``core_clk`` and 7 on ``ent_clk`` in engine-r15).
 
-Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid. In lane-r14, 75 BUFx16f taps below the grid drive 667 ICGx5_ASAP7_75t_SL gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers), and every register and SRAM of the lane is exactly seven cells below the lane pin.
+Inside the lane the tree is placed by script as well. A BUFx16f at the clock pin drives a buffered H of BUFx16f down to a 4 by 4 grid. In lane-e5, 75 BUFx16f taps below the grid drive 667 ICGx5_ASAP7_75t_SL gate copies and 20 BUFx16f (one for each SRAM and 16 for the ungated registers), and every register and SRAM of the lane is exactly seven cells below the lane pin.
 
 Insertion is measured flat from each clock port to the clock pins of all registers and SRAMs, through the lanes. The limits are 595 ps of insertion, 100 ps of skew and 60 ps of slew at any clock pin.
 
-.. list-table:: Flat clock insertion, run release 1.0
+.. list-table:: Flat clock insertion, run engine-r15
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -136,34 +136,34 @@ Insertion is measured flat from each clock port to the clock pins of all registe
      - ``ent_clk`` earliest (ps)
      - ``ent_clk`` skew (ps)
    * - SS
-     - 455.9
-     - 326.8
-     - 129.1
-     - 114.3
-     - 102.2
-     - 12.1
+     - 493.8
+     - 416.6
+     - 77.2
+     - 139.9
+     - 111.1
+     - 28.8
    * - TT
-     - 364.8
-     - 257.6
-     - 107.2
-     - 89.4
-     - 78.5
-     - 10.9
+     - 391.2
+     - 328.0
+     - 63.2
+     - 107.9
+     - 85.2
+     - 22.7
    * - FF
-     - 321.3
-     - 221.4
-     - 99.9
-     - 76.9
-     - 66.0
-     - 10.9
+     - 338.2
+     - 281.2
+     - 57.0
+     - 91.1
+     - 71.8
+     - 19.3
 
-The figures come from the project's flat clock check, which times the engine with every lane linked to its own netlist and parasitics and walks the trees at each corner in both modes. The two modes give the same figures. The latest ``core_clk`` sinks are lane registers and the earliest is a register of the top (``u_lane_pipe/cost_stage0[107]_reg``).
+The figures come from the project's flat clock check, which times the engine with every lane linked to its own netlist and parasitics and walks the trees at each corner in both modes. The two modes give the same figures. In engine-r15 the latest ``core_clk`` sink at every corner is a register of the top (``u_lane_pipe/trace_stage[2]_reg``). The earliest is the clock pin of the context SRAM ``u_context_store/u_ctx1/u_ram`` at SS and a lane pipeline register of the top at TT and FF. No clock pin is over 60 ps at any corner, and the worst is 56.4 ps at SS, at ``u_rate/cost_table[1130]_reg`` in every lane.
 
-The lane's tree takes 164.5 to 214.0 ps at SS and 115.1 to 146.7 ps at FF from its clock pin to a rising edge at the registers, as the Liberty views of lane-r14 state. In the flat check of release 1.0, the lane registers sat at 404.5 to 455.9 ps at SS and the top's own registers and SRAMs at 326.8 to 447.4 ps, so the skew was set by the top's earliest registers. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
+The lane's tree takes 164.5 to 214.0 ps at SS and 115.1 to 146.7 ps at FF from its clock pin to a rising edge at the registers, as the Liberty views of lane-e5 state. In the flat check of engine-r15, the lane registers sit at 424.0 to 480.2 ps at SS and the top's own registers and SRAMs at 416.6 to 493.8 ps, so the top's sinks set the skew at both ends. The chip must balance its clock to the block's ``core_clk`` pin with the insertion from the block's Liberty view.
 
 Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and M6 in the lanes, with lower layers only at pin access (segments of at most 2 um). The table gives the clock wire by layer from the project's clock wire report, which also comes with the hand-off views.
 
-.. list-table:: Clock wire by layer (um), top of run release 1.0, lane of run lane-r14
+.. list-table:: Clock wire by layer (um), top of run engine-r15, lane of run lane-e5
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -173,42 +173,42 @@ Clock nets above the leaf buffers must run on M6 and M7 at the top and on M5 and
      - lane trunk
      - lane leaf
    * - M2
-     - 129.4
-     - 3,785.7
+     - 158.9
+     - 3,597.4
      - 15.5
      - 7,808.5
    * - M3
-     - 177.0
-     - 4,243.3
+     - 227.4
+     - 3,679.5
      - 137.9
      - 7,549.3
    * - M4
-     - 140.5
-     - 444.1
+     - 170.6
+     - 432.5
      - 146.2
      - 2,584.2
    * - M5
-     - 147.3
-     - 93.9
+     - 202.0
+     - 92.4
      - 2,771.9
      - 72.0
    * - M6
-     - 3,778.6
-     - 3.8
+     - 3,871.0
+     - 42.9
      - 1,404.3
      - 41.1
    * - M7
-     - 2,817.9
-     - 0.0
+     - 2,582.9
+     - 1.1
      -
      -
    * - total
-     - 7,190.7
-     - 8,570.9
+     - 7,212.9
+     - 7,845.8
      - 4,475.9
      - 18,055.1
 
-The top of release 1.0 has 263 trunk and 461 leaf clock nets, and the lane of lane-r14 has 100 and 687. At both levels some trunk segments longer than 2 um still run below the trunk layers (in lane-r14 one segment, 2.78 um on M2), and they are listed under Open items.
+The top of engine-r15 has 467 trunk and 463 leaf clock nets, and the lane of lane-e5 has 100 and 687. At both levels some trunk segments longer than 2 um still run below the trunk layers (29 in engine-r15, the longest 3.82 um on M5, and one in lane-e5, 2.78 um on M2), and they are listed under Open items.
 
 Resets
 ------
@@ -237,7 +237,7 @@ Scan
 
 The block has 20 full-scan chains, each within one clock domain. In shift mode the tester holds ``scan_en`` at 1 and drives both clock ports at 10 ns (100 MHz). It must change ``scan_en`` and ``scan_in`` at most once in each 10 ns shift cycle and only while both clocks are low, because the constraints time the scan ports over exactly that cycle. In functional mode ``scan_en`` must be held at 0. Each lane chain ends in a top register (``scan_end_N_reg``) placed 1 um east of its ``scan_out`` pin.
 
-.. list-table:: Scan chains, lane part of run lane-r14, top of run release 1.0
+.. list-table:: Scan chains, lane part of run lane-e5, top of run engine-r15
    :header-rows: 1
    :widths: 24 12 34 14 16
 
@@ -256,12 +256,12 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
      - lane chains 2 and 3, then the end register
      - 2,374 in the lane and the end register
      - inverted
-   * - 16, 17
+   * - 16
      - ``core_clk``
      - top core logic
      - 1,324
      - true
-   * - 18
+   * - 17, 18
      - ``core_clk``
      - top core logic
      - 1,325
@@ -269,17 +269,17 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
    * - 19
      - ``ent_clk``
      - top entropy domain
-     - 102
-     - true
+     - 113
+     - inverted
 
-The lane rows give the lane's own chains of lane-r14, traced in its final netlist by the netlist reader of the project's scan shift simulation. Chains 0 and 1 of the lane hold 2,375 scan flip-flops and chains 2 and 3 hold 2,374, which is 9,498 in each lane, and the top adds its end register to each. The top rows, the polarities at the block's ``scan_out`` pins and the totals are those of release 1.0, whose chains held 41,635 scan flip-flops, the longest taking 2,348 shift cycles (23.5 us at 100 MHz). The scan shift simulation had not run on lane-r14 when these notes were written. On release 1.0 it shifted the four chains of the lane's netlist at the traced lengths and polarities and passed, and its run on the engine had not finished, so the block's 20 chains were not shifted on that build.
+The lane rows give the lane's own chains of lane-e5, traced in its final netlist by the netlist reader of the project's scan shift simulation. Chains 0 and 1 of the lane hold 2,375 scan flip-flops and chains 2 and 3 hold 2,374, which is 9,498 in each lane, and the top adds its end register to each. The top rows and the polarities at the block's ``scan_out`` pins are those of engine-r15, traced in the engine's final netlist with the lane's. Its 20 chains hold 42,095 scan flip-flops, and the longest takes 2,376 shift cycles (23.8 us at 100 MHz). On lane-e5 it shifted the four chains of the lane's netlist at the traced lengths and polarities and passed. Its run on engine-r15 had not finished when these notes were written, so the block's 20 chains have not been shifted on this build.
 
 Power
 -----
 
 The block is supplied through its M9 straps. The top carries an M8 and M9 mesh over the whole L, joined through M7 straps to the lanes' M6 pins and to the lower grid of the top region. The lanes have M1 and M2 rails and M5 and M6 straps, and the SRAMs' M4 supply bars are joined to the M5 straps above them. The specification, section Power grid, gives every strap and derives the drop.
 
-.. list-table:: Supply pins, run release 1.0
+.. list-table:: Supply pins, run engine-r15
    :header-rows: 1
    :widths: 10 10 80
 
@@ -296,7 +296,7 @@ The block is supplied through its M9 straps. The top carries an M8 and M9 mesh o
      - M7
      - 60 shapes each, 0.544 by 0.032 um, on the south edge at the ends of the M7 pairs over the lanes
 
-West of x = 334.296 um the M9 straps run from y = 0.531 to 333.729 um, and east of it they end at y = 166.148 um below the notch. The strap that crosses the inner corner (VDD, x = 333.84 um) ends at y = 166.824 um. The M7 shapes are where the straps over the lanes meet the outline, and the database marks them as pins of their nets. The drop figures below assume that the supply enters at the M9 straps only.
+West of x = 334.296 um the M9 straps run from y = 0.531 to 333.729 um, and east of it they end at y = 166.148 um below the notch. The strap that crosses the inner corner (VDD, x = 333.84 um) ends at y = 166.840 um. The M7 shapes are where the straps over the lanes meet the outline, and the database marks them as pins of their nets. The drop figures below assume that the supply enters at the M9 straps only.
 
 Bump grid
 ~~~~~~~~~
@@ -306,9 +306,9 @@ The static drop is computed for an assumed bump grid, which chip integration mus
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the power of its own workload run in sign-off, which was 38.1 mW on release 1.0. The lane's sign-off on lane-r14 had not finished when these notes were written, so its power is not given here. With the lane of release 1.0, the sign-off's power check of the top gave 181.6 mW for the engine.
+The static drop limit is 2 % of the 0.7 V supply on each rail, shared between the levels because their drops add. Each SRAM is taken at its Liberty power plus 3 mW and each lane at the power of its own workload run in sign-off, which is 38.2 mW on lane-e5. With each lane at that figure, the sign-off's power check of engine-r15 gives 182 mW for the engine.
 
-.. list-table:: Static drop per rail, top grid of run release 1.0
+.. list-table:: Static drop per rail, lane of run lane-e5, top grid of run engine-r15
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -318,18 +318,18 @@ The static drop limit is 2 % of the 0.7 V supply on each rail, shared between th
      - VSS
    * - inside a lane, from its M6 pins
      - 0.5 % (3.5 mV)
-     - not yet measured
-     - not yet measured
+     - 0.342 % (2.39 mV)
+     - 0.334 % (2.34 mV)
    * - top grid, from the bumps to the lane pins and the top's cells
      - 1.5 % (10.5 mV)
-     - 0.87 % (6.08 mV)
-     - 0.78 % (5.44 mV)
+     - 0.843 % (5.90 mV)
+     - 0.778 % (5.45 mV)
    * - total
      - 2.0 % (14.0 mV)
-     - not yet measured
-     - not yet measured
+     - 1.18 % (8.29 mV)
+     - 1.11 % (7.79 mV)
 
-The figures come from the sign-off's static drop check of each level, on the routed lane fed at its M6 pins and on the routed top fed at all 131 VDD and 145 VSS bumps. The drop inside the lane of lane-r14 is read by the lane's sign-off, which had not finished when these notes were written. The total adds the worst point of each level, although the two do not coincide, so it is given once both levels of the same build have been analysed. On release 1.0 the lane read 0.330 % (2.31 mV) on VDD and 0.356 % (2.49 mV) on VSS, and the totals were 1.20 % (8.39 mV) on VDD and 1.13 % (7.93 mV) on VSS. The top's worst points on release 1.0 were a clock buffer of the top's register tree at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS), and the four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.4 mV on VSS at the top. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
+The figures come from the sign-off's static drop check of each level, on the routed lane fed at its M6 pins and on the routed top fed at all 131 VDD and 145 VSS bumps. Both lane rails of lane-e5 are at their worst at the SRAM clock buffer ``core_clk_sram_1`` between the two coefficient SRAMs, VDD at (19.9, 41.9) um and VSS at (19.9, 42.1) um. The total adds the worst point of each level, although the two do not coincide. The top's worst points on engine-r15 are the clock leaf buffer of the context SRAM ``u_context_store/u_ctx1/u_ram`` at (46.1, 331.8) um, near the north edge of the top region (VDD), and ``u_lane3`` (VSS). The four lanes read 3.9 to 5.7 mV on VDD and 3.5 to 5.5 mV on VSS at the top. The top's analysis holds each lane only as its abstract and draws its current at the middle of its M6 pins, so a lane reads as one point, and the drop inside a lane is counted in the lane's run.
 
 Layers over the block
 ---------------------
@@ -339,9 +339,9 @@ The lanes route signals on M1 to M6, and the top routes signals on M1 to M7. M8 
 Lane abstract
 -------------
 
-The top is built on the lane's abstract and timing views, written from the routed lane of run lane-r14. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
+The top's ECO, final database and sign-off read the lane's abstract and timing views written from lane-e5; its stages up to the global route read those of lane-r15, lane-e5's route before its second ECO pass. The chip needs them only to read the top's netlist and parasitics, which name the lanes as instances.
 
-.. list-table:: Lane abstract, run lane-r14
+.. list-table:: Lane abstract, run lane-e5
    :header-rows: 1
    :widths: 25 75
 
@@ -391,9 +391,9 @@ The SRAM ``fakeram_256x64`` has one typical Liberty view and no layout. All corn
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases into build/handoff/ and writes build/handoff/manifest.txt, which lists every file with its size and the result of each check that reads it. The target fails when a check fails. None of the views is kept in the repository. The sizes below are those of the manifest written from release 1.0, in which every check passed.
+``make handoff`` builds the views from the final databases into build/handoff/ and writes build/handoff/manifest.txt, which lists every file with its size and the result of each check that reads it. The target fails when a check fails. None of the views is kept in the repository. The sizes below are those of the manifest written from lane-e5 and engine-r15, in which every check passed.
 
-.. list-table:: Hand-off views, run release 1.0
+.. list-table:: Hand-off views, runs lane-e5 and engine-r15
    :header-rows: 1
    :widths: 22 30 24 24
 
@@ -403,8 +403,8 @@ Hand-off views
      - ``dq_engine``
    * - GDS
      - NAME.gds
-     - 123.7 MB
-     - 196.9 MB
+     - 124.9 MB
+     - 200.2 MB
    * - LEF abstract
      - NAME.lef
      - 48.9 kB
@@ -415,27 +415,27 @@ Hand-off views
      - 319 B
    * - Liberty timing model
      - NAME_SS.lib, NAME_TT.lib, NAME_FF.lib
-     - 225.8, 225.5 and 225.4 kB
-     - 205.6, 205.3 and 205.3 kB
+     - 225.7, 225.5 and 225.4 kB
+     - 206.1, 205.7 and 205.6 kB
    * - SPEF
      - NAME_SS.spef, NAME_TT.spef, NAME_FF.spef
-     - 147.9 MB each
-     - 57.0 MB each
+     - 149.0 MB each
+     - 58.9 MB each
    * - Verilog netlist
      - NAME.v
      - 15.0 MB
-     - 5.6 MB
+     - 5.7 MB
    * - Verilog netlist with power and physical cells
      - NAME.pg.v
-     - 24.7 MB
-     - 22.3 MB
+     - 24.8 MB
+     - 22.6 MB
    * - SDC
      - NAME.func.sdc, NAME.shift.sdc
-     - 123.0 and 118.7 kB
-     - 104.5 and 101.6 kB
+     - 125.9 and 118.1 kB
+     - 102.0 and 101.3 kB
    * - clock wire report
      - NAME.clock_wires.rpt
-     - 1.2 kB
+     - 1.3 kB
      - 1.6 kB
 
 NAME stands for ``dq_lane`` or ``dq_engine``. The engine's GDS holds the lane's layout, and the SRAM cells are empty in both. Each SDC stands alone with its figures written out. The three SPEF files of a level hold the same values, because the platform has one set of extraction rules. The clock wire reports are written for information and are not judged by the manifest. The engine's abstract gives the M8 straps as supply pin shapes as well as the M7 and M9 shapes of the database, and its obstructions cover the L only, as two rectangles, so the notch is free in the abstract too. The lane's abstract in the hand-off carries the same pins as the one in build/lane, with its obstructions extended to the whole outline.
@@ -443,11 +443,13 @@ NAME stands for ``dq_lane`` or ``dq_engine``. The engine's GDS holds the lane's 
 Open items
 ----------
 
-Sign-off gave ``dq_engine`` FAIL on release 1.0. The lane's sign-off on lane-r14 had not finished when these notes were written, so its verdict and figures are not given here. The lane row below comes from the project's clock wire check on the final database of lane-r14, and the top and engine rows are those of release 1.0. The clock wire check finds one lane trunk segment below M5 longer than 2 um.
+Sign-off gives ``dq_lane`` PASS on lane-e5 and ``dq_engine`` PASS on engine-r15. The rows below come from the project's own checks, which sign-off does not run.
 
-On release 1.0 most of the top's items stood in the sign-off pending list of that commit. The top's hold misses, the two routing violations at the ``core_clk`` pin and the unlisted crossings were new in release 1.0 and were not in that list, and the list still held a row for the engine's DRC deck, although the deck found no error beyond those of a stock block on that build. These made the engine's verdict FAIL rather than OPEN. The top passed the bench, coverage, mutants, gate simulation, equivalence, placement, macro, grid, power, static drop, DRC and LVS checks of sign-off, and its DRC deck ran on 456 of the engine's 2,278 windows. In the engine's flat check of release 1.0 no lane clock pin was over 60 ps (the worst was 59.4 ps at SS).
+On lane-e5 the lane passes all 27 checks of sign-off that apply. Setup at SS in functional mode holds by 2.4 ps and hold at FF by 6.3 ps. No pin is over the data slew limit (the worst is 81.4 ps at SS), the worst clock pin reads 40.9 ps at TT, and the die area is 24,016 um2 against the 24,100 um2 of the specification. The DRC deck ran on 51 of the lane's 255 windows.
 
-.. list-table:: Open items, lane of run lane-r14, top and engine of run release 1.0
+On engine-r15 the top passes all 28 checks of sign-off that apply, the lane verdict among them. Setup at SS in functional mode holds by 23.6 ps and hold at FF by 9.4 ps, no pin is over the data slew limit (the worst is 89.6 ps at SS), and the worst clock pin of the top reads 35.7 ps at TT. The DRC deck ran on 456 of the engine's 2,278 windows. The project's flat timing passes in both modes at every corner, with setup +1.8 ps at SS in functional mode (from ``u_lane_pipe/lane_cfg_valid_reg`` into ``u_lane3``) and hold +6.3 ps at FF. The flat clock check passes as well, with a skew of 77.2 ps at SS and no clock pin over 60 ps. The clock wire check fails at both levels on the trunk segments in the table below.
+
+.. list-table:: Open items, lane of run lane-e5, top of run engine-r15
    :header-rows: 1
    :widths: 20 10 50 20
 
@@ -459,47 +461,7 @@ On release 1.0 most of the top's items stood in the sign-off pending list of tha
      - lane
      - 1 trunk segment below M5 longer than 2 um, 2.78 um on M2 (``core_clk_cell_0_2_net``)
      - pin access only
-   * - setup slack
-     - top
-     - -95.2 ps at SS in functional mode from ``u_lane3/scan_out[0]`` to ``scan_end_12_reg/SI``, 14 of 9,162 endpoints
-     - 0
-   * - hold slack
-     - top
-     - -50.2 ps at SS, -65.0 ps at TT and -71.7 ps at FF, on scan hops inside ``u_unit_queue`` (``info_field[287]_reg`` to ``info_field[284]_reg``), 5 to 16 endpoints in each mode
-     - 0
-   * - flat timing
-     - engine
-     - setup -116.6 ps at SS in functional mode, inside the lanes' loop, and -97.6 ps from ``u_lane3``'s chain end to ``scan_end_12_reg``; hold -50.2 ps at SS, -65.0 ps at TT and -71.7 ps at FF
-     - 0
-   * - clock skew
-     - engine
-     - 129.1 ps at SS and 107.2 ps at TT from ``core_clk`` (99.9 ps at FF)
-     - 100 ps
-   * - clock slew
-     - engine
-     - 34 clock pins over the limit at SS (31 register clock pins and 3 buffer inputs of the rate builder's tree) and 28 at TT and FF, worst 110.7 ps at ``u_unit_queue/info_field[297]_reg/CLK``
-     - 60 ps
-   * - data slew
-     - top
-     - 68 pins over the limit at SS (14 at TT and FF), worst 110.7 ps at the same register clock pins
-     - 90 ps
    * - trunk layers
      - top
-     - 23 trunk segments below M6 longer than 2 um, worst 6.92 um on M4 (``clknet_0_core_clk_registers_0_0_1_0_1_net``)
+     - 29 trunk segments below M6 longer than 2 um, worst 3.82 um on M5 (``clknet_0_core_clk_registers_1_0_0_1_1_net``)
      - pin access only
-   * - routing
-     - top
-     - 2 M7 spacing violations between the ``core_clk`` pin and ``dec_data[19]`` and ``dec_data[20]``, because the 0.096 um clock pin needs 0.072 um of spacing and its neighbours stand 0.064 um away
-     - 0
-   * - clock crossings
-     - top
-     - 16 paths from ``scan_in`` ports to the lanes' ``scan_in`` pins reported in functional mode as crossings with no entry
-     - 0
-   * - RTL check
-     - top
-     - 277 of 3,400 registers reported as differing and 694 RTL registers without a partner, because the synthesis of commit 9be0e75 flattens unpacked arrays (``u_unit_queue.info_field[63][8]``). Equivalence and gate simulation pass on the same netlist
-     - pass
-   * - lane verdict
-     - engine
-     - the lane's own sign-off run is OPEN
-     - PASS

@@ -3,19 +3,19 @@ dq_engine,bench_ctu_cycles,6436
 dq_engine,bench_decision_latency,18
 dq_engine,bench_stream_ctu_cycles,6525
 dq_engine,bench_unit_cycles,258.26
-dq_engine,cell_area_um2,4551.88
+dq_engine,cell_area_um2,4500.39
 dq_engine,core_area_um2,222396
 dq_engine,die_area_um2,223508
-dq_engine,excepted_endpoints,396
+dq_engine,excepted_endpoints,400
 dq_engine,exceptions,13
-dq_engine,hold_slack_ns,0.009292
+dq_engine,hold_slack_ns,0.009396
 dq_engine,max_delays_ns,2.916
 dq_engine,period_ns,1.25
-dq_engine,power_mw,182.568
-dq_engine,setup_slack_ns,0.037995
-dq_engine,synth_cells,22679
-dq_engine,timed_endpoints,18576
-dq_engine,wire_length_um,381937
+dq_engine,power_mw,182
+dq_engine,setup_slack_ns,0.02364
+dq_engine,synth_cells,22798
+dq_engine,timed_endpoints,18612
+dq_engine,wire_length_um,376038
 dq_lane,bench_ctu_cycles,6436
 dq_lane,bench_decision_latency,18
 dq_lane,bench_stream_ctu_cycles,6525
