@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are those of lane-e5, the lane that is handed over. It is the lane of commit 8d8faed, routed from a clean checkout and closed by both passes of its ECO. The top's outline, pins, clock trees, clock wire, scan chains, supply pins and bump grid, and the flat timing and clock figures across the hierarchy, are those of engine-r15, the top built on that lane. The hand-off sizes and the layout picture are of the same build. Each table names its run, and the text says where a figure could not be read. Sign-off passes lane-e5 and engine-r15, but the block is not signed off, because the project's clock wire check fails at both levels and the scan shift simulation of the engine had not finished. The open items are listed at the end of these notes.
+``dq_engine`` is handed to chip integration as one hard block with an L-shaped outline. It contains four hardened ``dq_lane`` partitions in a row along its south leg, the shared top logic and 20 SRAMs, and it leaves the notch at its northeast corner to the entropy coder's macro. The lane's figures below are those of lane-e5, the lane that is handed over. It is the lane of commit 8d8faed, routed from a clean checkout and closed by both passes of its ECO. The top's outline, pins, clock trees, clock wire, scan chains, supply pins and bump grid, and the flat timing and clock figures across the hierarchy, are those of engine-r15, the top built on that lane. The hand-off sizes and the layout picture are of the same build. Each table names its run, and the text says where a figure could not be read. Sign-off passes lane-e5 and engine-r15, but the block is not signed off, because the project's clock wire check fails at both levels, and the functional phase of the engine's scan simulation had not finished. The open items are listed at the end of these notes.
 
 Outline
 -------
@@ -272,7 +272,7 @@ The block has 20 full-scan chains, each within one clock domain. In shift mode t
      - 113
      - inverted
 
-The lane rows give the lane's own chains of lane-e5, traced in its final netlist by the netlist reader of the project's scan shift simulation. Chains 0 and 1 of the lane hold 2,375 scan flip-flops and chains 2 and 3 hold 2,374, which is 9,498 in each lane, and the top adds its end register to each. The top rows and the polarities at the block's ``scan_out`` pins are those of engine-r15, traced in the engine's final netlist with the lane's. Its 20 chains hold 42,095 scan flip-flops, and the longest takes 2,376 shift cycles (23.8 us at 100 MHz). On lane-e5 it shifted the four chains of the lane's netlist at the traced lengths and polarities and passed. Its run on engine-r15 had not finished when these notes were written, so the block's 20 chains have not been shifted on this build.
+The lane rows give the lane's own chains of lane-e5, traced in its final netlist by the netlist reader of the project's scan shift simulation. Chains 0 and 1 of the lane hold 2,375 scan flip-flops and chains 2 and 3 hold 2,374, which is 9,498 in each lane, and the top adds its end register to each. The top rows and the polarities at the block's ``scan_out`` pins are those of engine-r15, traced in the engine's final netlist with the lane's. Its 20 chains hold 42,095 scan flip-flops, and the longest takes 2,376 shift cycles (23.8 us at 100 MHz). On lane-e5 it shifted the four chains of the lane's netlist at the traced lengths and polarities and passed. On engine-r15 it shifted all 20 chains of the block through their 42,095 scan flip-flops at the traced lengths and polarities and passed; its functional phase, with scan_en low, had not finished when these notes were written.
 
 Power
 -----

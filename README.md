@@ -5,7 +5,7 @@ Chimbote-DQ is the dependent-quantization trellis engine of a 4K60 VVC encoder, 
 
 ![routed engine of engine-r15, by lane and top unit, with SRAMs, lanes and the clock trunk outlined](runs/dq_engine_r15_units.png)
 
-Not signed off: the clock trunk layers are open at both levels. The current build is lane-e5 and engine-r15 (runs/route-14.rst), from the clean clone of the commits that repair the level-flag contexts and the entropy reset. Sign-off reads SIGNOFF PASS for `dq_lane` (27 checks, setup +0.002 ns, hold +0.006 ns) and for `dq_engine` (28 checks, setup +0.024 ns, hold +0.009 ns, static drop 0.84 % on VDD and 0.78 % on VSS), and every own check passes except the trunk wire checks: at the top 29 clock trunk segments below M6, and in the lane 1 segment below M5, are longer than the 2 um of pin access. The top's class stays in signoff/pending with its best figure after three attempts, and the lane's is listed there too. That build is not one clean make; the record says how each level was reached.
+Not signed off: the clock trunk layers are open at both levels. The current build is lane-e5 and engine-r15 (runs/route-14.rst), from the clean clone of the commits that repair the level-flag contexts and the entropy reset. Sign-off reads SIGNOFF PASS for `dq_lane` (27 checks, setup +0.002 ns, hold +0.006 ns) and for `dq_engine` (28 checks, setup +0.024 ns, hold +0.009 ns, static drop 0.84 % on VDD and 0.78 % on VSS), and every own check passes except the trunk wire checks (the functional phase of the engine's scan simulation had not finished): at the top 29 clock trunk segments below M6, and in the lane 1 segment below M5, are longer than the 2 um of pin access. The top's class stays in signoff/pending with its best figure after three attempts, and the lane's is listed there too. That build is not one clean make; the record says how each level was reached.
 
 Targets and results
 -------------------
@@ -41,7 +41,7 @@ Timing is at the SS corner with the specification's derates and 40 ps of setup u
 | top routing and DRC deck | clean | no router violation; LVS and deck pass | sign-off |
 | engine power | | 182.0 mW | sign-off |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off |
-| scan shift, all 20 chains | every chain | «SCAN» | own scan check |
+| scan shift, all 20 chains | every chain | shift passes through all 20 chains, 42,095 flops in 2,376 shift cycles; the functional phase of the engine's run had not finished at the time of this record, and the lane's run passes with its functional phase | own scan check |
 | scan-port netlist check | pass | passes | own check |
 | SLVT share | 35 % | lane 24.7 %, top 18.0 %, engine 24.1 % | own check |
 | channels | 8.016 and 18.1 um | 8.016 and 18.108 um | own channel check |
